@@ -10,11 +10,28 @@ BUILD       := $(ROOT)/build
 FLOW_HOME   ?= /opt/orfs/flow
 STAMP       := flow/common/stamp.sh
 
-.PHONY: all ci clean-part FORCE
+.PHONY: all ci signoff clean-part FORCE
 all: part-report part-final part-views
 
 ci:
 	scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Release run
+# ----------------------------------------------------------------------------
+# Both levels from the checkout to GDS, the sign-off of each level and the
+# project's own checks. Every step runs whatever the one before gave, and
+# the target fails if any failed. The top is built from the committed views,
+# which the top's sign-off compares with the ones just built.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory part-final part-views part-report || failed="$$failed partition-flow"; \
+	signoff run signoff/ilv_part.toml || failed="$$failed signoff-ilv_part"; \
+	$(MAKE) --no-print-directory top-final || failed="$$failed top-flow"; \
+	signoff run signoff/ruyigi_ilv.toml || failed="$$failed signoff-ruyigi_ilv"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "RELEASE RUN FAIL:$$failed"; exit 1; fi; \
+	echo "RELEASE RUN PASS"
 
 # ============================================================================
 # Partition ilv_part
@@ -244,7 +261,8 @@ $(PART_BUILD)/ilv_part_route.png: $(PART_RESULTS)/6_final.odb $(PART_STAMPS)/rep
 # constraints without set_driving_cell, so that the clock port's driver is
 # not counted into every arc.
 .PHONY: part-views
-part-views: $(PART_VIEWS)/ilv_part.lef $(PART_VIEWS)/ilv_part_slow.lib $(PART_VIEWS)/ilv_part_fast.lib
+part-views: $(PART_VIEWS)/ilv_part.lef $(PART_VIEWS)/ilv_part_slow.lib $(PART_VIEWS)/ilv_part_fast.lib \
+            $(PART_VIEWS)/ilv_part_typical.lib
 
 $(PART_VIEWS)/ilv_part.sdc: $(PART_STAMPS)/views
 	mkdir -p $(dir $@)
@@ -259,6 +277,14 @@ $(PART_VIEWS)/ilv_part_%.lib: $(PART_RESULTS)/6_final.odb $(PART_VIEWS)/ilv_part
 
 $(PART_VIEWS)/ilv_part.lef: $(PART_VIEWS)/ilv_part_slow.lib
 	test -s $@
+
+# The hand-off copies in views/ilv_part, which the top is built from and
+# which are committed. The sign-off configuration of the top compares them
+# with the built ones ([[rebuilt]]).
+.PHONY: part-publish
+part-publish: part-views
+	cp $(PART_VIEWS)/ilv_part.lef $(PART_VIEWS)/ilv_part_slow.lib $(PART_VIEWS)/ilv_part_fast.lib \
+	    $(PART_VIEWS)/ilv_part_typical.lib views/ilv_part/
 
 # ----------------------------------------------------------------------------
 # Continuous integration: flow through global placement
@@ -312,3 +338,4 @@ FORCE:
 # ============================================================================
 -include flow/ruyigi_ilv/rules.mk
 -include scripts/checks/rules.mk
+-include scripts/sheets/rules.mk

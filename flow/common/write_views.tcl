@@ -4,7 +4,15 @@
 
 set corner $::env(VIEW_CORNER)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+
+# The flow has no typical corner of its own, so the typical view takes the
+# platform's TT libraries and the design's macros.
+if {$corner eq "typical"} {
+    set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+    set libs $::env([string toupper $corner]_LIB_FILES)
+}
+foreach lib $libs {
     read_liberty $lib
 }
 read_db $::env(VIEW_ODB)

@@ -144,12 +144,14 @@ utl::info FLW 946 "clock tree: $added buffers balance the partition pins"
 # Spine branches
 # ============================================================================
 # The tree builder balances the 17 clock gates' branches against each other
-# and against the ungated flip-flops only coarsely, some 30 ps apart, and the
-# ungated flip-flops that lie far from the port come latest. A branch that
-# comes early gets buffers in front of its gate's clock pin (or its leaf
-# buffer), a small one for a short gap, until every branch's mean lies
-# within the tolerance of the latest. The spine's skew then stays within
-# the port rule at the registers on port paths.
+# and against the ungated flip-flops only coarsely, and clusters a few far
+# ungated flip-flops onto one long leaf, which comes latest. The target is
+# the latest gate's branch. An ungated flip-flop later than that is hung on
+# a buffer of its own beside it, fed from the nearest net of the ungated
+# tree that arrives early enough. Then every branch that comes early gets
+# buffers in front of its gate's clock pin (or its leaf buffer), about one
+# for every 23 ps that it lacks. The target stays fixed, so that a branch
+# that overshoots does not raise the others.
 proc branch_root {inst} {
     set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
     if {$driver eq "NULL"} { return "NULL" }
@@ -166,29 +168,84 @@ proc branch_root {inst} {
     return "NULL"
 }
 
-set branch_tolerance 10.0
-set added 0
-foreach round {1 2 3 4} {
-    sta::worst_slack_cmd max
+# Branches {root name {flop pins}}, the gated ones apart
+proc spine_branches {} {
     set branches [dict create]
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
         set root [branch_root $inst]
         if {$root ne "NULL"} { dict lappend branches [$root getName] [sta::find_pin "[$inst getName]/CLK"] }
     }
-    set means [dict map {root pins} $branches { mean_late_arrival $pins slow }]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    if {$round == 1} {
-        set out [open $::env(REPORTS_DIR)/4_clock_branches.rpt w]
-        puts $out "spine branches before balance: root, flip-flops, mean late arrival at the slow corner in ps"
-        dict for {root mean} $means {
-            puts $out [format "%-50s %5d %8.1f" $root [llength [dict get $branches $root]] $mean]
-        }
-        close $out
+    return $branches
+}
+
+sta::worst_slack_cmd max
+set branches [spine_branches]
+set means [dict map {root pins} $branches { mean_late_arrival $pins slow }]
+set out [open $::env(REPORTS_DIR)/4_clock_branches.rpt w]
+puts $out "spine branches from the tree builder: root, flip-flops, mean late arrival at the slow corner in ps"
+dict for {root mean} $means {
+    puts $out [format "%-60s %5d %8.1f" $root [llength [dict get $branches $root]] $mean]
+}
+close $out
+set target 0.0
+dict for {root mean} $means {
+    if {[string match */CLK $root]} { set target [expr {max($target, $mean)}] }
+}
+
+# Nets of the ungated tree, each with its driver's output
+set free_nets {}
+set queue [list $port_net]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match clock_part_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        lappend free_nets [list $output "[$inst getName]/Y"]
+        lappend queue $output
     }
+}
+
+set branch_tolerance 10.0
+set rehung 0
+set leaf_allowance 45.0
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set root [branch_root $inst]
+    if {$root eq "NULL" || [string match */CLK [$root getName]]} continue
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {[late_arrival $pin slow] <= $target + $branch_tolerance} continue
+    lassign [box_centre [$inst getBBox]] x y
+    set best ""
+    foreach entry $free_nets {
+        lassign $entry net driver
+        if {[late_arrival [sta::find_pin $driver] slow] > $target - $leaf_allowance} continue
+        lassign [box_centre [[$net getFirstOutput] getBBox]] net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} continue
+    [$inst findITerm CLK] disconnect
+    set leaf_net [clock_buffer clock_free_leaf_$rehung BUFx4_ASAP7_75t_L $x $y $best]
+    [$inst findITerm CLK] connect $leaf_net
+    incr rehung
+}
+if {$rehung} { settle }
+utl::info FLW 957 [format "clock tree: %d late ungated flip-flops on leaves of their own, target %.1f ps (slow)" \
+    $rehung $target]
+
+set added 0
+foreach round {1 2 3 4} {
+    sta::worst_slack_cmd max
+    set branches [spine_branches]
     set early 0
-    dict for {root mean} $means {
-        set gap [expr {$latest - $mean}]
+    dict for {root pins} $branches {
+        set gap [expr {$target - [mean_late_arrival $pins slow]}]
         if {$gap <= $branch_tolerance} continue
         incr early
         lassign [box_centre [[sta::sta_to_db_pin [sta::find_pin $root]] getBBox]] x y
@@ -205,9 +262,8 @@ foreach round {1 2 3 4} {
     if {!$early} break
     settle
 }
-sta::worst_slack_cmd max
 utl::info FLW 954 [format "clock tree: %d buffers balance the spine's branches towards %.1f ps (slow)" \
-    $added $latest]
+    $added $target]
 
 # ============================================================================
 # Spine against the partitions' leaves
@@ -235,17 +291,23 @@ for {set round 0} {$round < 40} {incr round} {
     set gap [expr {$wanted - [mean_late_arrival $flops slow]}]
     if {abs($gap) <= $level_tolerance} break
     set side [expr {$gap > 0 ? "spine" : "part"}]
+
+    # A side's first cell is a BUFx4 of about 30 ps, so a smaller gap stays,
+    # and once one side is delayed the other is left alone, so that the
+    # loop cannot swing between them.
+    if {![info exists first_cell($side)] && abs($gap) < 20.0} break
+    if {[array size first_cell] && ![info exists first_cell($side)]} break
     set size [expr {abs($gap)}]
     set cell [expr {$size > 70.0 ? "HB4xp67_ASAP7_75t_L" : ($size > 30.0 ? "HB2xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L")}]
-    if {![info exists driver($side)]} { set cell BUFx4_ASAP7_75t_L }
+    if {![info exists first_cell($side)]} { set cell BUFx4_ASAP7_75t_L }
     insert_buffer -buffer_cell $cell -load_pins [set ${side}_loads] \
         -location [list [expr {double($port_x) / $dbu}] [expr {double($core_y0) / $dbu + 1.5}]] \
         -buffer_name clock_level_delay_$added -net_name clock_level_delay_net_$added
     # insert_buffer appends a number to the name, so the new cell is found
     # as the driver of its load.
     set load [sta::sta_to_db_pin [lindex [set ${side}_loads] 0]]
-    set driver($side) [[[$load getNet] getFirstOutput] getInst]
-    set ${side}_loads [list [sta::find_pin "[$driver($side) getName]/A"]]
+    set first_cell($side) [[[$load getNet] getFirstOutput] getInst]
+    set ${side}_loads [list [sta::find_pin "[$first_cell($side) getName]/A"]]
     incr added
     estimate_parasitics -placement
 }

@@ -4,7 +4,7 @@
 
 TOP_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW   := $(TOP_ROOT)/flow/ruyigi_ilv
-PART_VIEWS ?= $(TOP_ROOT)/build/ilv_part/views
+PART_VIEWS ?= $(TOP_ROOT)/views/ilv_part
 
 # ----------------------------------------------------------------------------
 # Design

@@ -94,8 +94,12 @@ set spine_x1 [expr {$::top_strip + $::part_width + $::top_spine - $halo_x}]
 set spine_xc [expr {($spine_x0 + $spine_x1) / 2}]
 set core_y0  [to_um [[$block getCoreArea] yMin]]
 
+# The rotator's wiring, not its cell area, sizes the foot: at half density
+# global placement met 1.2 to 1.5 of routing congestion there, and repair
+# spilled thousands of buffers north of it. At 0.38 the foot reaches most of
+# the way up the south pair.
 set relay_density 0.5
-set foot_density  0.5
+set foot_density  0.38
 
 # Unit instances by module, from the synthesized netlist's top module.
 proc unit_instances {netlist module_prefix} {
@@ -330,6 +334,10 @@ foreach relay $relay_units {
     [list [expr {$spine_xc - $width / 2}] $y0 [expr {$spine_xc + $width / 2}] $y1] $cells
 }
 
+set south_top [expr {$row_y(0) + $::part_height}]
+if {$foot_y1 > $south_top} {
+  utl::error FLW 18 [format "The foot would reach %.3f um, above the south pair's top at %.3f um." $foot_y1 $south_top]
+}
 make_region $block foot [list $foot_x0 $core_y0 $foot_x1 $foot_y1] $foot_cells
 
 # ============================================================================

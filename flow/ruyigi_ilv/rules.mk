@@ -19,11 +19,14 @@ TOP_FLOW_SDC := sdc/ruyigi_ilv.flow.sdc sdc/ruyigi_ilv.func.sdc
 TOP_RTL     := $(addprefix rtl/, ilv_pkg.sv ilv_clkgate.sv spn_in.sv spn_cfg.sv spn_rot.sv \
                  spn_relay.sv ruyigi_ilv.sv)
 
-# The partition's views. CI synthesizes the top from the committed copies
-# (PART_VIEW_DIR=views/ilv_part), without building the partition.
-PART_VIEW_DIR ?= $(BUILD)/ilv_part/views
+# The partition's views. The top is built from the committed hand-off copies
+# in views/ilv_part, which make part-publish refreshes from the routed
+# partition and the sign-off configuration compares with the built ones.
+PART_VIEW_DIR ?= views/ilv_part
 TOP_VIEW_DIR  := $(abspath $(PART_VIEW_DIR))
-TOP_VIEWS     := $(addprefix $(TOP_VIEW_DIR)/, ilv_part.lef ilv_part_slow.lib ilv_part_fast.lib)
+TOP_VIEW_LEF  := $(TOP_VIEW_DIR)/ilv_part.lef
+TOP_VIEW_LIBS := $(addprefix $(TOP_VIEW_DIR)/, ilv_part_slow.lib ilv_part_fast.lib)
+TOP_VIEWS     := $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS)
 
 # Six threads, fixed, so that runs repeat exactly. The platform overwrites
 # DONT_USE_CELLS unless it comes from the command line: DFFHQx4 has no scan
@@ -48,16 +51,19 @@ TOP_SETTINGS  = "threads=$(TOP_THREADS)" "dont_use=$(TOP_DONT_USE)" "tools=$(TOO
 # Content stamps
 # ----------------------------------------------------------------------------
 # The partition's views enter by content too, so a rebuilt partition with
-# the same views reruns nothing here.
+# the same views reruns nothing here. Synthesis and the floorplan read the
+# abstract only (the Liberty makes a black box of the partition, whose
+# timing synthesis does not use); placement is the first stage that times
+# through the partition, so a new timing view reruns from there.
 $(TOP_STAMPS)/synth: $(TOP_VIEWS) FORCE
-	@$(STAMP) $@ $(TOP_RTL) $(TOP_CONFIG) $(TOP_FLOW_SDC) $(TOP_VIEWS) $(TOP_SETTINGS)
+	@$(STAMP) $@ $(TOP_RTL) $(TOP_CONFIG) $(TOP_FLOW_SDC) $(TOP_VIEW_LEF) $(TOP_SETTINGS)
 
 $(TOP_STAMPS)/floorplan: $(TOP_VIEWS) FORCE
-	@$(STAMP) $@ $(TOP_CONFIG) $(TOP_VIEWS) flow/ruyigi_ilv/outline.tcl flow/ruyigi_ilv/floorplan.tcl \
+	@$(STAMP) $@ $(TOP_CONFIG) $(TOP_VIEW_LEF) flow/ruyigi_ilv/outline.tcl flow/ruyigi_ilv/floorplan.tcl \
 	    flow/ruyigi_ilv/pdn.tcl flow/ruyigi_ilv/bump_array.tcl flow/common/scan.tcl $(TOP_SETTINGS)
 
-$(TOP_STAMPS)/place: FORCE
-	@$(STAMP) $@ $(TOP_CONFIG) $(TOP_FLOW_SDC) flow/ruyigi_ilv/scan_stitch.tcl \
+$(TOP_STAMPS)/place: $(TOP_VIEWS) FORCE
+	@$(STAMP) $@ $(TOP_CONFIG) $(TOP_FLOW_SDC) $(TOP_VIEW_LIBS) flow/ruyigi_ilv/scan_stitch.tcl \
 	    flow/ruyigi_ilv/region_members.tcl flow/common/scan.tcl flow/common/global_connect.tcl $(TOP_SETTINGS)
 
 $(TOP_STAMPS)/cts: FORCE
