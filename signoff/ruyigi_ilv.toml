@@ -54,3 +54,48 @@ built     = "build/ilv_part/views/ilv_part_typical.lib"
 [[rebuilt]]
 committed = "views/ilv_part/ilv_part_fast.lib"
 built     = "build/ilv_part/views/ilv_part_fast.lib"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+# Faults in a layout are planted in the placed databases and judged with
+# CHECK_STAGE=place, because a fault's copy of the project holds only the
+# report.json of each sign-off folder.
+[[fault]]
+patch   = "tests/faults/latency_extra_stages.patch"
+command = "make check-latency"
+says    = "over the specification's limit"
+needs   = ["build/ilv_part/signoff/synth.v"]
+
+[[fault]]
+patch   = "tests/faults/xcheck_no_reset.patch"
+command = "make check-xcheck"
+says    = "first at edge"
+
+[[fault]]
+name    = "floorplan_top_origin_half_pitch"
+build   = "openroad -exit -no_init -no_splash -threads 3 tests/faults/floorplan_top_origin_half_pitch.tcl"
+command = "make check-floorplan_top CHECK_STAGE=place"
+says    = "is off the 1.728 x 8.64 um grid"
+needs   = ["build/ilv_part/results/3_place.odb", "build/ruyigi_ilv/results/3_place.odb"]
+
+[[fault]]
+name    = "slvt_partition_share"
+build   = "openroad -exit -no_init -no_splash -threads 3 tests/faults/slvt_partition_share.tcl"
+command = "make check-slvt CHECK_STAGE=place"
+says    = "partition SLVT share"
+needs   = ["build/ilv_part/results/3_place.odb", "build/ruyigi_ilv/results/3_place.odb"]
+
+[[fault]]
+name    = "scan_cut_chain"
+build   = "openroad -exit -no_init -no_splash -threads 3 tests/faults/scan_cut_chain.tcl"
+command = "make check-scan CHECK_STAGE=place"
+says    = "flops (no successor)"
+needs   = ["build/ilv_part/results/3_place.odb", "build/ruyigi_ilv/results/3_place.odb"]
+
+[[fault]]
+name    = "floorplan_top_pin_swap"
+build   = "openroad -exit -no_init -no_splash -threads 3 tests/faults/floorplan_top_pin_swap.tcl"
+command = "make check-floorplan_top CHECK_STAGE=place"
+says    = "the partition has"
+needs   = ["build/ilv_part/results/3_place.odb", "build/ruyigi_ilv/results/3_place.odb"]

@@ -85,19 +85,6 @@ proc flat_sessions {script check data sessions} {
 # ============================================================================
 # Session
 # ============================================================================
-# The SPEF names its hierarchy divider in its header, and instance names
-# from a flat database hold that character, so sta is told it first.
-proc spef_read {path args} {
-    set file [open $path]
-    set divider ""
-    for {set line 0} {$line < 40 && [gets $file text] >= 0} {incr line} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $text -> divider]} break
-    }
-    close $file
-    if {$divider ne ""} { sta::set_path_divider $divider }
-    read_spef {*}$args $path
-}
-
 proc flat_read {mode corner data} {
     foreach {part end} $::flat_lib_parts {
         foreach vt {LVT SLVT RVT} {
@@ -114,9 +101,12 @@ proc flat_read {mode corner data} {
     # Parasitics only when both levels have them, else neither
     set parasitics [expr {[dict size [dict get $data TOP spef]] > 0 && [dict size [dict get $data PART spef]] > 0}]
     if {$parasitics} {
-        spef_read [dict get $data TOP spef $corner]
+        # The path divider stays at /. The sign-off SPEFs declare | in their
+        # header, which read_spef follows alone, and setting | in sta as well
+        # leaves every net whose flat name holds a slash unannotated.
+        read_spef [dict get $data TOP spef $corner]
         foreach part $::flat_parts {
-            spef_read [dict get $data PART spef $corner] -path $part
+            read_spef -path $part [dict get $data PART spef $corner]
         }
         set ::clock_tree_built 1
     }
