@@ -326,6 +326,28 @@ check-floorplan: $(CHECK_ODB) $(PART_STAMPS)/check
 	grep -q '^result pass$$' $(PART_BUILD)/ci/floorplan.rpt
 
 # ----------------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------------
+HANDOFF := $(BUILD)/views
+
+.PHONY: views
+views: part-final part-views top-final top-views
+	mkdir -p $(HANDOFF)
+	cp $(PART_SIGNOFF)/final.gds $(HANDOFF)/ilv_part.gds
+	cp $(TOP_SIGNOFF)/final.gds $(HANDOFF)/ruyigi_ilv.gds
+	cp $(PART_VIEWS)/ilv_part.lef $(PART_VIEWS)/ilv_part_slow.lib $(PART_VIEWS)/ilv_part_fast.lib \
+	    $(PART_VIEWS)/ilv_part_typical.lib $(HANDOFF)/
+	cp $(TOP_BUILD)/views/ruyigi_ilv.lef $(TOP_BUILD)/views/ruyigi_ilv_slow.lib \
+	    $(TOP_BUILD)/views/ruyigi_ilv_fast.lib $(HANDOFF)/
+	cp $(PART_RESULTS)/6_final.v $(HANDOFF)/ilv_part.v
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/ruyigi_ilv.v
+	cp $(PART_RESULTS)/6_final.spef $(HANDOFF)/ilv_part.spef
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/ruyigi_ilv.spef
+	cp sdc/ilv_part.func.sdc sdc/ilv_part.shift.sdc sdc/ruyigi_ilv.func.sdc sdc/ruyigi_ilv.shift.sdc \
+	    $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# ----------------------------------------------------------------------------
 # Cleaning
 # ----------------------------------------------------------------------------
 clean-part:

@@ -64,3 +64,13 @@ figure that the stage does not give.
      - \-
      - 25,799
      - records/r04_top_cts.rst
+   * - R05
+     - ilv_part, CT_DEPTH 8
+     - rebuilt, routed, whole sign-off run (PASS)
+     - +2.1
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 29,516
+     - records/r05_part_rebuild_signoff.rst

@@ -77,7 +77,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.60
+# The foot is sized by the wiring of the rotator and the header lookup, not
+# by cell area. At a density of 0.60 its cells packed into the lower part of
+# the foot region and global routing overflowed on 19,520 edges; at 0.38
+# they fill the region and 52 remain before the tree.
+export PLACE_DENSITY          = 0.38
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
