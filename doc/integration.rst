@@ -56,19 +56,34 @@ open. The lengths of the chains are listed with the hand-off views.
 ``make views`` writes the following views of both levels into
 ``build/views/``.
 
-=============  ==================================================
+=============  ==========================================================
 View           Content
-=============  ==================================================
+=============  ==========================================================
 GDS            ``ilv_part.gds``, ``ruyigi_ilv.gds``
 LEF            abstracts of the partition and of the block
-Liberty        one timing model per corner (slow, fast)
+Liberty        timing models, one a corner: partition slow, typical and
+               fast, block slow and fast
 Netlist        final Verilog netlists of both levels
-SPEF           extracted parasitics of both levels per corner
+SPEF           extracted parasitics of both levels
 SDC            constraints by mode (``func``, ``shift``)
-=============  ==================================================
+=============  ==========================================================
 
 The decoder teams' order sheet and the pin order sheets are generated from
-the frozen design by ``make sheets``.
+the frozen design by ``make sheets`` and kept in ``doc/sheets/``, as listed
+below. The order sheet is checked against the reference model as it is
+written, and the pin sheets are read from the top's final database.
+
+=======================  =====================================================
+File                     Content
+=======================  =====================================================
+``decoder_order.csv``    source beat, slot and lane of every LLR of every
+                         output beat of each decoder
+``pins_demapper.csv``    ports of the south edge, west to east
+``pins_dec0.csv``        decoder 0 ports on the west edge, south to north
+``pins_dec1.csv``        decoder 1 ports on the east edge
+``pins_dec2.csv``        decoder 2 ports on the west edge
+``pins_dec3.csv``        decoder 3 ports on the east edge
+=======================  =====================================================
 
 5 Power
 =======

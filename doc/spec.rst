@@ -210,8 +210,16 @@ at 53%                                  19,090 um2
 
 The first cut is 105.408 um wide (61 x 1.728) and 181.44 um tall (21 x 8.64),
 or 19,125 um2. The height of 184.68 um first planned is not on the 8.64 um
-grid. The outline is derived again from the first routed partition at RTL
-freeze.
+grid.
+
+At RTL freeze the outline is derived again from the routed partition (run
+R05). Its cells, taps and SRAMs cover 52.86% of the core of 103.248 x
+179.28 um (18,510 um2), which is 9,784 um2. At 53% they need a core of 18,460
+um2. The core keeps 1.08 um clear of each edge, so at the height of 181.44 um
+(core 179.28 um) the core must be at least 102.97 um wide, and the die 105.13
+um. The next width on the 1.728 um grid is 105.408 um (61 steps), which gives
+52.86%, while 60 steps (103.68 um) would give 53.76%. The derived outline is
+therefore 105.408 x 181.44 um, the first cut unchanged.
 
 In the partition's own frame the spine side is west and the outer edge east.
 The SRAMs stand in two columns of four in the middle, abutted vertically. The
@@ -314,3 +322,17 @@ tree, are about 8,000 cells before buffering, and the rotator's four levels
 of 2:1 selects on 768 bits are about 3,000 more. The planned spine size is
 therefore corrected to 26,000 placed cells, and no logic is removed to reach
 the estimate.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at the state in which the routed runs of both levels were
+made (runs R05 and later). ``CT_DEPTH`` is fixed at 8. None of these runs
+called for a change of the RTL: the partition signs off on it, and the
+misses of the top level are matters of placement, routing and constraints.
+A later change of the RTL is made as an ECO, with the frozen RTL left as it
+is.
+
+From the frozen design, ``make sheets`` generates the decoder teams' order
+sheet and the pin order sheets into ``doc/sheets/``. The die outline derived
+from the partition's outline is 271.296 x 388.8 um (section 7.3).

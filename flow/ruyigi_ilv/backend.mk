@@ -34,6 +34,14 @@ export ADDITIONAL_GDS = $(PART_GDS)
 # which frees the RVT hold buffers that the stock step bars.
 export MIN_CLK_ROUTING_LAYER   = M5
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# A few dozen gcells in the foot stay one track over after the router's
+# extra iterations, each of which takes a minute there, and with timing
+# weights on the critical nets the rounds did not end in 90 iterations.
+# Five are kept without the weights, and the detailed router, which has the
+# finer grid, clears the rest. Timing repair follows in route.tcl.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose \
+                                 -critical_nets_percentage 0 -allow_congestion
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/route.tcl
 
 # ----------------------------------------------------------------------------

@@ -201,7 +201,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route
 # cell of its four instances.
 .PHONY: top-final
 top-final: $(TOP_SIGNOFF)/final.odb $(TOP_SIGNOFF)/final.gds $(TOP_SIGNOFF)/synth.v \
-           $(TOP_REPORTS)/final/timing.rpt $(TOP_REPORTS)/final/units.rpt \
+           $(TOP_REPORTS)/final/timing.rpt $(TOP_REPORTS)/final/units.rpt $(TOP_REPORTS)/bumps.toml \
            $(TOP_BUILD)/ruyigi_ilv_route.png $(TOP_BUILD)/ruyigi_ilv_congestion.png
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final
