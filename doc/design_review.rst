@@ -61,13 +61,14 @@ covers each.
        190.08 um apart. The planned height of 184.68 um is itself off the
        grid, so the first cut is 181.44 um.
      - Grid and pin-order check of the four placements
-     - open: the check is written with the top's layout
+     - covered: own check ``floorplan_top``, seen to fail on an origin half a
+       pitch off and on two swapped pins
    * - DR-6
      - The first outline met 53% only before hold buffers and the clock tree.
      - Sized from the routed estimate, derived again from the first routed
        partition.
      - Utilization check on the routed partition
-     - open: needs the routed partition
+     - covered: 52.86% routed (run R05), outline derived again at freeze
    * - DR-7
      - Insertion budgets came to 604 ps with the port's driving cell and the
        late derate.

@@ -54,8 +54,8 @@ make ci-part-gpl > build/ci/flow.log 2>&1 &
 flow_job=$!
 
 # Function
-step "partition lock, design, bench, mutants" signoff_only signoff/ilv_part.toml lock,design,bench,mutants build/ci/ilv_part
-step "top lock, design, bench, mutants" signoff_only signoff/ruyigi_ilv.toml lock,design,bench,mutants build/ci/ruyigi_ilv
+step "partition lock, design, bench, mutants, coverage" signoff_only signoff/ilv_part.toml lock,design,bench,mutants,coverage build/ci/ilv_part
+step "top lock, design, bench, mutants, coverage" signoff_only signoff/ruyigi_ilv.toml lock,design,bench,mutants,coverage build/ci/ruyigi_ilv
 
 flow_wait() {
     local status=0

@@ -42,6 +42,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # finer grid, clears the rest. Timing repair follows in route.tcl.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose \
                                  -critical_nets_percentage 0 -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/route.tcl
 
 # ----------------------------------------------------------------------------

@@ -14,7 +14,7 @@ top_clock_report $::env(REPORTS_DIR)/5_clock_before_repair.rpt
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # ============================================================================
 # Timing repair
@@ -30,7 +30,7 @@ set_dont_use $hold_buffers
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 global_connect
 
 estimate_parasitics -global_routing

@@ -71,7 +71,7 @@ $(TOP_STAMPS)/cts: FORCE
 	    flow/ruyigi_ilv/clock_levels.tcl flow/common/clock_report.tcl $(TOP_SETTINGS)
 
 $(TOP_STAMPS)/grt: FORCE
-	@$(STAMP) $@ $(TOP_BACKEND) flow/ruyigi_ilv/route.tcl flow/ruyigi_ilv/clock_levels.tcl \
+	@$(STAMP) $@ $(TOP_BACKEND) flow/ruyigi_ilv/route.tcl flow/ruyigi_ilv/fastroute.tcl flow/ruyigi_ilv/clock_levels.tcl \
 	    flow/common/clock_report.tcl $(TOP_SETTINGS)
 
 $(TOP_STAMPS)/route: FORCE
