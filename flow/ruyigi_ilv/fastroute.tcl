@@ -25,3 +25,8 @@ if {[info commands ::global_route_strict] eq ""} {
         uplevel 1 [list ::global_route_strict {*}$args]
     }
 }
+
+# The platform has no antenna rules or diode cells, so the stock antenna
+# repair finds nothing, and on a route with overflow it leaves the stage
+# without routes for the parasitics that follow. It is skipped.
+set ::env(SKIP_ANTENNA_REPAIR) 1
