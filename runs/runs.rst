@@ -74,3 +74,13 @@ figure that the stage does not give.
      - 0
      - 29,516
      - records/r05_part_rebuild_signoff.rst
+   * - R06
+     - ruyigi_ilv
+     - global route (detailed route running)
+     - +8.2
+     - 0
+     - +10.0
+     - 29 (beside partition pins)
+     - \-
+     - 29,531
+     - records/r06_top_route.rst

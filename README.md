@@ -7,15 +7,16 @@ slot type, and interleaves them through 32 single-port SRAMs into four streams
 of 32 four-bit LLRs for the LDPC decoders. The top level `ruyigi_ilv` holds the
 spine and four placements of the hardened partition `ilv_part`.
 
-![Partition ilv_part routed, CT_DEPTH 8 (run R03)](runs/pictures/ilv_part_route.png)
+![Partition ilv_part routed, CT_DEPTH 8 (run R05)](runs/pictures/ilv_part_route.png)
 
-**Status: not signed off.** The RTL, testbench and reference model are complete
-and pass. The partition is routed, and its first whole sign-off run passes
-every check but two (slew at the fast and typical corners, and the missing
-record row). The top level is placed with its first clock tree, whose
-insertion is over the limit; it is not routed, and its whole sign-off run and
-the checks across both levels have not been made. The figures below come
-from commit `9ccf27e` and the runs named in the table (runs/runs.rst).
+**Status: not signed off.** The RTL is frozen at CT_DEPTH 8 (design
+specification, section 11). The partition `ilv_part` signs off: its whole run
+gives SIGNOFF PASS (run R05, recorded in `runs/signoff.csv`). The top level is
+placed, its clock tree is within budget and it is globally routed with timing
+met at the flow's estimate (R06); its detailed routing, its whole sign-off run
+and the project's checks across both levels are open (see Open items). The
+figures below come from commit `6654732` and the runs named in the table
+(`runs/runs.rst`).
 
 ## Targets and results
 
@@ -24,21 +25,21 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 914 ps | 0 ps | partition +5.0 ps routed; top not routed | R03 | partition met, top open |
-| Hold at FF | 0 ps | partition +0.4 ps routed | R03 | partition met, top open |
+| Setup at SS 0.63 V 100 C, 914 ps | 0 ps | partition +2.1 ps (sign-off); top +8.2 ps at global route (estimate) | R05, R06 | partition met, top open |
+| Hold at FF | 0 ps | partition +0.5 ps (sign-off); top +10.0 ps at global route (estimate) | R05, R06 | partition met, top open |
 | Throughput | 128 LLRs per cycle | 128 | bench `workload` | met |
-| Frame latency | at most 48 cycles | 15 (CT_DEPTH 8) | bench `workload`, `scripts/ct_depth.sh` | met |
+| Frame latency | at most 48 cycles | 15 (CT_DEPTH 8) | bench `workload` | met |
 | Latency to the far partition's input register | at most 5 cycles | 4 | own check `latency` | met |
-| Clock insertion | at most 600 ps | partition 266 ps max at SS; both levels 767.6 ps | R03, R04 | open |
-| Skew | at most 100 ps | partition 26.9 ps; both levels 52.5 ps before routing | R03, R04 | open until routed |
-| Utilization per partition | 53% | 52.4% routed | R03 | met |
-| Channel between partitions | at most 12 um | 8.64 um | own check `floorplan_top` (placed) | met at placement |
-| SLVT share | at most 25% of cells | partition 20.3% routed, block 16.0% placed | R03, own check `slvt` | open until the top is routed |
-| Static IR drop | at most 3% per rail | partition 0.45%; top not run | R03 | open |
-| Slew, capacitance, fanout | Liberty limits | partition: 25 pins over 320 ps at FF | R03 | open |
-| Partition size | about 25,000 cells placed | 25,282 placed, 28,758 routed | R02, R03 | met at placement |
-| Spine size | about 15,000 cells placed | 25,799 placed (estimate corrected to 26,000) | top placement | corrected |
-| Function, coverage, mutants | sign-off bars | 100% lines and branches; mutants 96.7% and 100% (partition) | R03 | met |
+| Clock insertion | at most 600 ps | partition 257.4 ps mean; both levels 460.0 ps max at global route | R05, R06 | met at global route |
+| Skew | at most 100 ps | partition 27.2 ps; both levels 96.1 ps at global route | R05, R06 | met at global route |
+| Utilization per partition | 53% | 52.86% routed | R05 | met |
+| Channel between partitions | at most 12 um | 8.64 um | own check `floorplan_top` (placed) | met |
+| SLVT share | at most 25% of cells | partition 19.8% routed; top 0% | R05, R06 | met |
+| Static IR drop | at most 3% per rail | partition 0.45%; top not run | R05 | open |
+| Slew, capacitance, fanout | Liberty limits | partition clean at every corner | R05 | partition met |
+| Partition size | about 25,000 cells placed | 25,282 placed, 29,516 routed | R02, R05 | met |
+| Spine size | about 15,000 cells placed | about 26,000 placed (estimate corrected) | R06 | corrected |
+| Function, coverage, mutants | sign-off bars | 100% lines and branches; mutants 96.7% and 100% (partition) | R05, CI | met |
 
 ## Use
 
@@ -52,7 +53,12 @@ platform of the flow scripts.
 | `make ci` | the test command: the checks of every change (also `.ci/run`) |
 | `make part-place`, `make part-report` | partition synthesized and placed, with reports |
 | `make part-views` | partition abstract and one timing model per corner |
-| `make top-place` | top level placed on the partition's views |
+| `make part-publish` | copies the partition's views to `views/ilv_part/`, which the top is built from |
+| `make top-place`, `make top-final` | top level placed, or routed to GDS, on the partition's views |
+| `make views` | hand-off views of both levels in `build/views/` |
+| `make sheets` | decoder order sheet and pin order sheets in `doc/sheets/` |
+| `make checks` | the project's own checks across both levels |
+| `make signoff` | release run: both levels to GDS, sign-off of each, own checks |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `scripts/sim.sh ruyigi_ilv_tb +test=workload` | one bench run in Verilator |
 | `scripts/ct_depth.sh` | both benches at CT_DEPTH 8, 16 and 32 |
