@@ -84,14 +84,25 @@ platform of the flow scripts.
 The open items of sign-off stand in `signoff/pending`, each with its figure.
 Beyond those, the following are known.
 
-- The top's clock tree takes about 433 ps to the partition pins against its
-  budget of 235 ps, so the insertion across both levels is 767.6 ps (R04).
-- The top has not been routed, so flat timing, insertion and skew across both
-  levels, the summed IR drop and the scan shift of the final netlists have
-  not been run. The partition's committed views in `views/ilv_part/` have no
-  typical corner yet, which the top's whole run needs; CI's early check of the
-  top therefore uses `signoff/ruyigi_ilv.early.toml`, in which the partition
-  has no arcs.
+- The top's detailed routing, final database and GDS, and its whole sign-off
+  run have not landed yet. Its figures above are the flow's estimates after
+  repair at global route, not sign-off figures.
+- Flat timing, insertion and skew across both levels, the summed IR drop and
+  the scan shift of the final netlists wait for the top's whole run. The
+  checks `ir_sum`, `insertion` and `flat_timing` read data that a fault's copy
+  of the project does not hold, so their bad inputs in `tests/faults/` are run
+  by hand (`make check-NAME` with `PART_OUT` or `TOP_OUT` on the tampered
+  copy); the other own checks are planted as `[[fault]]` entries of the top's
+  sign-off configuration.
+- The skew across both levels at global route (96.1 ps at SS) counts the
+  partition view's earliest sink, an SRAM, against the latest spine
+  flip-flop, and lies close to the 100 ps limit.
+- Global routing of the top leaves 24 to 29 edges over capacity beside the
+  partitions' pins, which the stage allows; the detailed router works on the
+  pins' own tracks there.
+- The pin-order check compares the order and tracks of the partition's pins
+  in its four placements, not their connection to the spine's wires, which
+  the top's LVS covers.
 - The lost reset of the corner turn's fill pointer is an equivalent mutant:
   the two tiles are used symmetrically, and reset clears the emission state.
 - A bank-schedule assertion fires at time zero from an all-ones start, before
