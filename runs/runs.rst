@@ -76,7 +76,7 @@ figure that the stage does not give.
      - records/r05_part_rebuild_signoff.rst
    * - R06
      - ruyigi_ilv
-     - global route (detailed route running)
+     - detailed route running (85 violations at iteration 6)
      - +8.2
      - 0
      - +10.0

@@ -55,3 +55,23 @@ spine flip-flops           414.9-443.3 ps  239.7-265.7 ps
 both levels, max           460.0 ps        297.9 ps
 both levels, skew          96.1 ps         81.9 ps
 =========================  ==============  ==============
+
+Detailed routing was running when this record was written. Its violation
+count by iteration fell as below, most of the first ones spacing and
+end-of-line rules on M2 and M3 in the foot.
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          30,206
+1          11,507
+2          10,416
+3          1,228
+4          165
+5          114
+6          85
+=========  ==========
+
+The project's own checks planted as faults in the top's configuration were
+run alone (``signoff run signoff/ruyigi_ilv.toml --only faults``): all six
+turned a passing check into a failing one (``PASS faults 6 of 6``).

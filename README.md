@@ -13,8 +13,11 @@ spine and four placements of the hardened partition `ilv_part`.
 specification, section 11). The partition `ilv_part` signs off: its whole run
 gives SIGNOFF PASS (run R05, recorded in `runs/signoff.csv`). The top level is
 placed, its clock tree is within budget and it is globally routed with timing
-met at the flow's estimate (R06); its detailed routing, its whole sign-off run
-and the project's checks across both levels are open (see Open items). The
+met at the flow's estimate (R06). Its detailed routing was converging when
+these figures were taken (85 violations at the sixth iteration); its whole
+sign-off run and the project's checks across both levels are open (see Open
+items). The project's own checks planted as faults all fail on their bad
+inputs (`signoff run signoff/ruyigi_ilv.toml --only faults`: 6 of 6). The
 figures below come from commit `6654732` and the runs named in the table
 (`runs/runs.rst`).
 
