@@ -76,11 +76,11 @@ figure that the stage does not give.
      - records/r05_part_rebuild_signoff.rst
    * - R06
      - ruyigi_ilv
-     - detailed route running (85 violations at iteration 6)
-     - +8.2
-     - 0
-     - +10.0
+     - routed, GDS, first whole sign-off run (FAIL)
+     - -37.7
+     - -396.2
+     - -2.6
      - 29 (beside partition pins)
-     - \-
+     - 5 (router)
      - 29,531
      - records/r06_top_route.rst

@@ -99,3 +99,11 @@ build   = "openroad -exit -no_init -no_splash -threads 3 tests/faults/floorplan_
 command = "make check-floorplan_top CHECK_STAGE=place"
 says    = "the partition has"
 needs   = ["build/ilv_part/results/3_place.odb", "build/ruyigi_ilv/results/3_place.odb"]
+
+# ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["st_data[13]"]
+reason = "bit 13 of the status word is zero in both of its formats (interface specification, section 4)"

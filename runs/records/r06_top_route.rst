@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =================================================
-R06 Top routed on the partition's final views
+R06 Top routed on the partition's final views, first whole run
 =================================================
 
 The top was rebuilt from the views of the signed-off partition (R05). Three
@@ -56,22 +56,53 @@ both levels, max           460.0 ps        297.9 ps
 both levels, skew          96.1 ps         81.9 ps
 =========================  ==============  ==============
 
-Detailed routing was running when this record was written. Its violation
-count by iteration fell as below, most of the first ones spacing and
-end-of-line rules on M2 and M3 in the foot.
+Detailed routing ended after 57 iterations with 5 violations left (30,206
+after the first pass, 1,228 after the fourth, 85 after the seventh), most of
+the early ones spacing and end-of-line rules on M2 and M3 in the foot. The
+final stage extracted the layout and wrote the GDS with the partition's GDS
+as the cell of its four instances. The flow's final report (extracted
+parasitics) gives the figures below.
 
-=========  ==========
-Iteration  Violations
-=========  ==========
-0          30,206
-1          11,507
-2          10,416
-3          1,228
-4          165
-5          114
-6          85
-=========  ==========
+=========================  ==============  ==============
+Figure                     Slow (SS)       Fast (FF)
+=========================  ==============  ==============
+worst setup slack          -37.7 ps        +135.7 ps
+setup TNS                  -396.2 ps       0
+worst hold slack           +18.7 ps        -2.6 ps
+partition clock pins       215.1-234.4 ps  141.1-160.2 ps
+spine flip-flops           425.2-467.8 ps  260.6-293.7 ps
+both levels, max           482.1 ps        329.5 ps
+both levels, skew          102.0 ps        87.8 ps
+=========================  ==============  ==============
+
+The partition pins, 1.4 ps apart at the tree, spread to 19.3 ps after
+routing, and the skew across both levels (which counts the partition view's
+earliest sink, an SRAM) reached 102.0 ps at SS.
+
+The first whole sign-off run of the top (``signoff run
+signoff/ruyigi_ilv.toml``) then reported the following misses, each now a row
+of ``signoff/pending``. Lock, rebuilt views, size, coverage, bench,
+equivalence, design, crossings, RTL, grid, parasitics, placement, mutants,
+corners and macros passed.
+
+- ``slack``: setup -37.7 ps at SS (42 endpoints, u_in/beat_noise[77] to
+  u_rot/rot_scale[97]), hold -2.6 ps at FF (14 endpoints, relay to
+  ``u_part0/sp_llr``).
+- ``electrical``: 1,062 pins over the 320 ps slew limit at SS, worst
+  u_rot/_26085_/A1 at 453 ps. The top's repair after global routing keeps no
+  slew margin, unlike the partition's 20%.
+- ``gatesim``: on the routed netlist the workload sees no status word from
+  cycle 10 on, at every start value, although that netlist's equivalence
+  passes; the cause is not yet found. On the synthesized netlist, runs from an
+  all-ones start stop on the bank assertion of ``pt_wr.sv`` line 121, which is
+  not gated by reset.
+- ``power`` and ``ir`` did not run, since they take their activity from the
+  failing workload run.
+- ``structure``: ``st_data[13]``, zero in both status formats, is now listed
+  under ``[[allow]]``.
 
 The project's own checks planted as faults in the top's configuration were
 run alone (``signoff run signoff/ruyigi_ilv.toml --only faults``): all six
-turned a passing check into a failing one (``PASS faults 6 of 6``).
+turned a passing check into a failing one (``PASS faults 6 of 6``). The own
+checks on the final data of both levels (flat timing, insertion, summed IR,
+scan) were not run in this session.

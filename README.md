@@ -7,18 +7,16 @@ slot type, and interleaves them through 32 single-port SRAMs into four streams
 of 32 four-bit LLRs for the LDPC decoders. The top level `ruyigi_ilv` holds the
 spine and four placements of the hardened partition `ilv_part`.
 
-![Partition ilv_part routed, CT_DEPTH 8 (run R05)](runs/pictures/ilv_part_route.png)
+![Ruyigi-ILV routed, four partitions around the spine (run R06)](runs/pictures/ruyigi_ilv_route.png)
 
 **Status: not signed off.** The RTL is frozen at CT_DEPTH 8 (design
 specification, section 11). The partition `ilv_part` signs off: its whole run
 gives SIGNOFF PASS (run R05, recorded in `runs/signoff.csv`). The top level is
-placed, its clock tree is within budget and it is globally routed with timing
-met at the flow's estimate (R06). Its detailed routing was converging when
-these figures were taken (85 violations at the sixth iteration); its whole
-sign-off run and the project's checks across both levels are open (see Open
-items). The project's own checks planted as faults all fail on their bad
-inputs (`signoff run signoff/ruyigi_ilv.toml --only faults`: 6 of 6). The
-figures below come from commit `6654732` and the runs named in the table
+routed to GDS with the partition placed four times, and its first whole
+sign-off run fails on setup (-37.7 ps), hold (-2.6 ps), slew and the
+gate-level workload run of the routed netlist (R06, `signoff/pending`). The
+project's own checks on the final data of both levels have not been run yet.
+The figures below come from commit `COMMIT` and the runs named in the table
 (`runs/runs.rst`).
 
 ## Targets and results
@@ -28,18 +26,18 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 914 ps | 0 ps | partition +2.1 ps (sign-off); top +8.2 ps at global route (estimate) | R05, R06 | partition met, top open |
-| Hold at FF | 0 ps | partition +0.5 ps (sign-off); top +10.0 ps at global route (estimate) | R05, R06 | partition met, top open |
+| Setup at SS 0.63 V 100 C, 914 ps | 0 ps | partition +2.1 ps; top -37.7 ps (42 endpoints) | R05, R06 | partition met, top open |
+| Hold at FF | 0 ps | partition +0.5 ps; top -2.6 ps (14 endpoints) | R05, R06 | partition met, top open |
 | Throughput | 128 LLRs per cycle | 128 | bench `workload` | met |
 | Frame latency | at most 48 cycles | 15 (CT_DEPTH 8) | bench `workload` | met |
 | Latency to the far partition's input register | at most 5 cycles | 4 | own check `latency` | met |
-| Clock insertion | at most 600 ps | partition 257.4 ps mean; both levels 460.0 ps max at global route | R05, R06 | met at global route |
-| Skew | at most 100 ps | partition 27.2 ps; both levels 96.1 ps at global route | R05, R06 | met at global route |
+| Clock insertion | at most 600 ps | partition 257.4 ps mean; both levels 482.1 ps max at SS (flow report, routed) | R05, R06 | met by the flow's report; own check not run |
+| Skew | at most 100 ps | partition 27.2 ps; both levels 102.0 ps at SS counting the partition's SRAMs (flow report, routed) | R05, R06 | open |
 | Utilization per partition | 53% | 52.86% routed | R05 | met |
 | Channel between partitions | at most 12 um | 8.64 um | own check `floorplan_top` (placed) | met |
-| SLVT share | at most 25% of cells | partition 19.8% routed; top 0% | R05, R06 | met |
+| SLVT share | at most 25% of cells | partition 19.8%; top 0% (routed) | R05, R06 | met by the flow's reports; own check on final data not run |
 | Static IR drop | at most 3% per rail | partition 0.45%; top not run | R05 | open |
-| Slew, capacitance, fanout | Liberty limits | partition clean at every corner | R05 | partition met |
+| Slew, capacitance, fanout | Liberty limits | partition clean; top 1,062 pins over 320 ps at SS | R05, R06 | partition met, top open |
 | Partition size | about 25,000 cells placed | 25,282 placed, 29,516 routed | R02, R05 | met |
 | Spine size | about 15,000 cells placed | about 26,000 placed (estimate corrected) | R06 | corrected |
 | Function, coverage, mutants | sign-off bars | 100% lines and branches; mutants 96.7% and 100% (partition) | R05, CI | met |
@@ -87,9 +85,14 @@ platform of the flow scripts.
 The open items of sign-off stand in `signoff/pending`, each with its figure.
 Beyond those, the following are known.
 
-- The top's detailed routing, final database and GDS, and its whole sign-off
-  run have not landed yet. Its figures above are the flow's estimates after
-  repair at global route, not sign-off figures.
+- The top's first whole run (R06) fails as listed in `signoff/pending`.
+  The slew misses come from the top's repair after global routing, which
+  keeps no slew margin; the setup misses lie in the header lookup in the
+  foot; the gate-level workload run of the routed top sees no status word,
+  while the netlist's equivalence passes, and its cause is not yet found.
+- The synthesized netlist's gate-level runs from an all-ones start stop on
+  the bank assertion of `pt_wr.sv` line 121, which is not gated by reset.
+  The fix is an assertion change in frozen RTL, so it waits for an ECO.
 - Flat timing, insertion and skew across both levels, the summed IR drop and
   the scan shift of the final netlists wait for the top's whole run. The
   checks `ir_sum`, `insertion` and `flat_timing` read data that a fault's copy
@@ -97,9 +100,10 @@ Beyond those, the following are known.
   by hand (`make check-NAME` with `PART_OUT` or `TOP_OUT` on the tampered
   copy); the other own checks are planted as `[[fault]]` entries of the top's
   sign-off configuration.
-- The skew across both levels at global route (96.1 ps at SS) counts the
-  partition view's earliest sink, an SRAM, against the latest spine
-  flip-flop, and lies close to the 100 ps limit.
+- The skew across both levels in the flow's routed report (102.0 ps at SS)
+  counts the partition view's earliest sink, an SRAM, against the latest
+  spine flip-flop; the partition pins spread from 1.4 ps at the tree to
+  19.3 ps after routing.
 - Global routing of the top leaves 24 to 29 edges over capacity beside the
   partitions' pins, which the stage allows; the detailed router works on the
   pins' own tracks there.
