@@ -16,7 +16,7 @@ routed to GDS with the partition placed four times, and its first whole
 sign-off run fails on setup (-37.7 ps), hold (-2.6 ps), slew and the
 gate-level workload run of the routed netlist (R06, `signoff/pending`). The
 project's own checks on the final data of both levels have not been run yet.
-The figures below come from commit `COMMIT` and the runs named in the table
+The figures below come from commit `8891e3b` and the runs named in the table
 (`runs/runs.rst`).
 
 ## Targets and results
