@@ -83,7 +83,7 @@ The first whole sign-off run of the top (``signoff run
 signoff/ruyigi_ilv.toml``) then reported the following misses, each now a row
 of ``signoff/pending``. Lock, rebuilt views, size, coverage, bench,
 equivalence, design, crossings, RTL, grid, parasitics, placement, mutants,
-corners and macros passed.
+corners, macros, exceptions, constrained, sdc and LVS passed.
 
 - ``slack``: setup -37.7 ps at SS (42 endpoints, u_in/beat_noise[77] to
   u_rot/rot_scale[97]), hold -2.6 ps at FF (14 endpoints, relay to
@@ -96,6 +96,8 @@ corners and macros passed.
   passes; the cause is not yet found. On the synthesized netlist, runs from an
   all-ones start stop on the bank assertion of ``pt_wr.sv`` line 121, which is
   not gated by reset.
+- ``clocks``: clock-pin slew 64.5 ps at TT against 60 ps at 14 spine
+  flip-flops (worst ``u_cfg/st_data[7]``).
 - ``power`` and ``ir`` did not run, since they take their activity from the
   failing workload run.
 - ``structure``: ``st_data[13]``, zero in both status formats, is now listed
