@@ -98,6 +98,9 @@ corners, macros, exceptions, constrained, sdc and LVS passed.
   not gated by reset.
 - ``clocks``: clock-pin slew 64.5 ps at TT against 60 ps at 14 spine
   flip-flops (worst ``u_cfg/st_data[7]``).
+- ``routing``: 8 rule misses on M5, all on clock trunk nets with the wide
+  rule: the ``clk`` port's entry at the south edge and the partition branch
+  beside ``u_part0``.
 - ``power`` and ``ir`` did not run, since they take their activity from the
   failing workload run.
 - ``structure``: ``st_data[13]``, zero in both status formats, is now listed
