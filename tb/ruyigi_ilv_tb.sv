@@ -33,16 +33,66 @@ module ruyigi_ilv_tb;
   // ===========================================================================
 
   ruyigi_ilv_ports ports ();
+  real             period_ns;
+
+  // The bench drives the interface from a class. The design's inputs are
+  // module variables copied from it a picosecond later, in the module's own
+  // process: Verilator 5.046 did not re-evaluate combinational logic that
+  // reads only interface members written from a class (on the routed
+  // netlist, the gate dm_valid & rst_n kept its time-zero value).
+  logic         in_rst_n;
+  logic         in_dm_valid;
+  logic         in_dm_cfg;
+  logic         in_dm_sof;
+  logic         in_dm_phase;
+  logic [95:0]  in_dm_noise;
+  logic [767:0] in_dm_llr;
+  logic         in_scan_en;
+  logic [19:0]  in_scan_in;
+
+  task automatic copy_inputs();
+    in_rst_n    = ports.rst_n;
+    in_dm_valid = ports.dm_valid;
+    in_dm_cfg   = ports.dm_cfg;
+    in_dm_sof   = ports.dm_sof;
+    in_dm_phase = ports.dm_phase;
+    in_dm_noise = ports.dm_noise;
+    in_dm_llr   = ports.dm_llr;
+    in_scan_en  = ports.scan_en;
+    in_scan_in  = ports.scan_in;
+  endtask
+
+  // The bench drives at time zero and a quarter period after each rising
+  // edge (the first rising edge is at half a period).
+  initial begin
+    #0.001;
+    copy_inputs();
+  end
+
+  always @(posedge ports.clk) begin
+    #(period_ns / 4.0 + 0.001);
+    copy_inputs();
+  end
+
+  // The design's assertions hold from the end of the first reset: before it,
+  // the registers keep their power-up values, and an all-ones start fails
+  // the write stage's bank check at time zero.
+  initial begin
+    $assertoff;
+    wait (in_rst_n === 1'b0);
+    wait (in_rst_n === 1'b1);
+    $asserton;
+  end
 
   ruyigi_ilv dut (
     .clk        (ports.clk),
-    .rst_n      (ports.rst_n),
-    .dm_valid   (ports.dm_valid),
-    .dm_cfg     (ports.dm_cfg),
-    .dm_sof     (ports.dm_sof),
-    .dm_phase   (ports.dm_phase),
-    .dm_noise   (ports.dm_noise),
-    .dm_llr     (ports.dm_llr),
+    .rst_n      (in_rst_n),
+    .dm_valid   (in_dm_valid),
+    .dm_cfg     (in_dm_cfg),
+    .dm_sof     (in_dm_sof),
+    .dm_phase   (in_dm_phase),
+    .dm_noise   (in_dm_noise),
+    .dm_llr     (in_dm_llr),
     .st_valid   (ports.st_valid),
     .st_data    (ports.st_data),
     .dec0_valid (ports.dec_valid[0]),
@@ -57,8 +107,8 @@ module ruyigi_ilv_tb;
     .dec3_valid (ports.dec_valid[3]),
     .dec3_sop   (ports.dec_sop[3]),
     .dec3_llr   (ports.dec_llr[3]),
-    .scan_en    (ports.scan_en),
-    .scan_in    (ports.scan_in),
+    .scan_en    (in_scan_en),
+    .scan_in    (in_scan_in),
     .scan_out   (ports.scan_out)
   );
 
@@ -1030,7 +1080,6 @@ module ruyigi_ilv_tb;
   // Clock, watchdog and main
   // ===========================================================================
 
-  real              period_ns;
   ruyigi_ilv_bench  bench;
 
   // Inputs change a quarter period after the rising edge, as from a demapper
