@@ -5,9 +5,10 @@
 read_db $::env(IMAGE_ODB)
 
 # The heat map needs the router's own grid, which the database does not
-# keep, so the nets are routed again with the flow's layers and adjustments.
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion
+# keep, so the nets are routed again with the stage's layers, adjustments
+# and rounds (backend.mk).
+source [file join [file dirname [info script]] fastroute.tcl]
+global_route -congestion_iterations 5 -critical_nets_percentage 0 -allow_congestion
 
 set height     [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
 set resolution [expr {$height / 1200.0}]
