@@ -340,9 +340,9 @@ views: part-final part-views top-final top-views
 	cp $(TOP_BUILD)/views/ruyigi_ilv.lef $(TOP_BUILD)/views/ruyigi_ilv_slow.lib \
 	    $(TOP_BUILD)/views/ruyigi_ilv_fast.lib $(HANDOFF)/
 	cp $(PART_RESULTS)/6_final.v $(HANDOFF)/ilv_part.v
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/ruyigi_ilv.v
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/ruyigi_ilv.v
 	cp $(PART_RESULTS)/6_final.spef $(HANDOFF)/ilv_part.spef
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/ruyigi_ilv.spef
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/ruyigi_ilv.spef
 	cp sdc/ilv_part.func.sdc sdc/ilv_part.shift.sdc sdc/ruyigi_ilv.func.sdc sdc/ruyigi_ilv.shift.sdc \
 	    $(HANDOFF)/
 	ls -l $(HANDOFF)

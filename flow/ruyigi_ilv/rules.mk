@@ -27,6 +27,7 @@ TOP_VIEW_DIR  := $(abspath $(PART_VIEW_DIR))
 TOP_VIEW_LEF  := $(TOP_VIEW_DIR)/ilv_part.lef
 TOP_VIEW_LIBS := $(addprefix $(TOP_VIEW_DIR)/, ilv_part_slow.lib ilv_part_fast.lib)
 TOP_VIEWS     := $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS)
+TOP_PART_TYPICAL := $(TOP_VIEW_DIR)/ilv_part_typical.lib
 
 # Six threads, fixed, so that runs repeat exactly. The platform overwrites
 # DONT_USE_CELLS unless it comes from the command line: DFFHQx4 has no scan
@@ -76,6 +77,10 @@ $(TOP_STAMPS)/grt: FORCE
 
 $(TOP_STAMPS)/route: FORCE
 	@$(STAMP) $@ $(TOP_BACKEND) $(TOP_SETTINGS)
+
+$(TOP_STAMPS)/eco: FORCE
+	@$(STAMP) $@ $(TOP_BACKEND) $(TOP_FLOW_SDC) flow/ruyigi_ilv/eco.tcl flow/ruyigi_ilv/eco_extract.tcl flow/ruyigi_ilv/clock_levels.tcl \
+	    flow/ruyigi_ilv/fastroute.tcl flow/common/clock_report.tcl $(TOP_PART_TYPICAL) $(TOP_SETTINGS)
 
 $(TOP_STAMPS)/final: FORCE
 	@$(STAMP) $@ $(TOP_BACKEND) $(TOP_SETTINGS)
@@ -194,47 +199,76 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ----------------------------------------------------------------------------
+# ECO of the routed top
+# ----------------------------------------------------------------------------
+# eco.tcl extracts the routed database and repairs slew, capacitance, setup,
+# hold and clock-pin slew against it at the slow, fast and typical corners,
+# routes the changed nets again and takes the trunk rule off nets that the
+# router left with rule misses. It works in a folder of its own, from which
+# the final stage runs.
+TOP_ECO         := $(TOP_BUILD)/eco
+TOP_ECO_RESULTS := $(TOP_ECO)/results
+TOP_ECO_REPORTS := $(TOP_ECO)/reports
+TOP_ECO_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_ORFS_VARS) \
+                   RESULTS_DIR=$(TOP_ECO_RESULTS) REPORTS_DIR=$(TOP_ECO_REPORTS) LOG_DIR=$(TOP_ECO)/logs
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO_RESULTS)/5_route.odb
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_ECO)/logs
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route_pre_eco.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route_pre_eco.sdc
+	rm -f $@
+	ECO_PRE_ODB=5_route_pre_eco.odb ECO_PRE_SDC=5_route_pre_eco.sdc ECO_DRC=$(TOP_REPORTS)/5_route_drc.rpt \
+	    ECO_PART_TYPICAL_LIB=$(TOP_PART_TYPICAL) ECO_REPORT=$(TOP_ECO_REPORTS)/eco.rpt \
+	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+
+# ----------------------------------------------------------------------------
 # Final database, GDS and reports
 # ----------------------------------------------------------------------------
 # The stock final step extracts once and writes 6_final.spef, which the
 # report reads for each corner. The GDS takes the partition's own GDS as the
-# cell of its four instances.
+# cell of its four instances. Both come from the ECO's folder.
+TOP_FINAL := $(TOP_ECO_RESULTS)
+
 .PHONY: top-final
 top-final: $(TOP_SIGNOFF)/final.odb $(TOP_SIGNOFF)/final.gds $(TOP_SIGNOFF)/synth.v \
            $(TOP_REPORTS)/final/timing.rpt $(TOP_REPORTS)/final/units.rpt $(TOP_REPORTS)/bumps.toml \
            $(TOP_BUILD)/ruyigi_ilv_route.png $(TOP_BUILD)/ruyigi_ilv_congestion.png
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final
-	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	test -s $(TOP_RESULTS)/6_final.spef
+$(TOP_FINAL)/6_final.odb: $(TOP_FINAL)/5_route.odb $(TOP_STAMPS)/final
+	QT_QPA_PLATFORM=offscreen $(TOP_ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	test -s $(TOP_FINAL)/6_final.spef
 
 # Streamed from the results folder, where the layer map's LEF paths point.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_PART_GDS)
-	$(TOP_ORFS) do-gds
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(TOP_PART_GDS)
+	$(TOP_ECO_ORFS) do-gds
 	test -s $@
 
-$(TOP_SIGNOFF)/final.odb: $(TOP_RESULTS)/6_final.odb
+$(TOP_SIGNOFF)/final.odb: $(TOP_FINAL)/6_final.odb
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(TOP_SIGNOFF)/final.gds: $(TOP_RESULTS)/6_final.gds
+$(TOP_SIGNOFF)/final.gds: $(TOP_FINAL)/6_final.gds
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(TOP_REPORTS)/final/timing.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/report
+$(TOP_REPORTS)/final/timing.rpt: $(TOP_FINAL)/6_final.odb $(TOP_STAMPS)/report
 	mkdir -p $(dir $@)
-	REPORT_ODB=$< REPORT_SPEF=$(TOP_RESULTS)/6_final.spef REPORT_FILE=$@ \
+	REPORT_ODB=$< REPORT_SPEF=$(TOP_FINAL)/6_final.spef REPORT_FILE=$@ \
 	    REPORT_SDC=$(ROOT)/sdc/ruyigi_ilv.func.sdc \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/report_timing.tcl RUN_LOG_NAME_STEM=final_timing
 	grep -q '^complete$$' $@
 
-$(TOP_REPORTS)/final/units.rpt: $(TOP_RESULTS)/6_final.odb flow/common/report_units.tcl
+$(TOP_REPORTS)/final/units.rpt: $(TOP_FINAL)/6_final.odb flow/common/report_units.tcl
 	mkdir -p $(dir $@)
 	REPORT_ODB=$< REPORT_FILE=$@ $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_units.tcl \
 	    RUN_LOG_NAME_STEM=final_units
 	test -s $@
 
-$(TOP_BUILD)/ruyigi_ilv_route.png: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/report
+$(TOP_BUILD)/ruyigi_ilv_route.png: $(TOP_FINAL)/6_final.odb $(TOP_STAMPS)/report
 	IMAGE_ODB=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.12 QT_QPA_PLATFORM=offscreen \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=route_image
 	test -s $@
@@ -259,8 +293,8 @@ $(TOP_BUILD)/views/ruyigi_ilv.sdc: $(TOP_STAMPS)/report
 	{ echo "# Generated by make top-views from sdc/ruyigi_ilv.func.sdc, without its drivers."; \
 	  grep -v '^set_driving_cell' sdc/ruyigi_ilv.func.sdc; } > $@
 
-$(TOP_BUILD)/views/ruyigi_ilv_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/views/ruyigi_ilv.sdc
-	VIEW_ODB=$< VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_BUILD)/views/ruyigi_ilv.sdc \
+$(TOP_BUILD)/views/ruyigi_ilv_%.lib: $(TOP_FINAL)/6_final.odb $(TOP_BUILD)/views/ruyigi_ilv.sdc
+	VIEW_ODB=$< VIEW_SPEF=$(TOP_FINAL)/6_final.spef VIEW_SDC=$(TOP_BUILD)/views/ruyigi_ilv.sdc \
 	    VIEW_CORNER=$* VIEW_DIR=$(TOP_BUILD)/views \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$*
 	test -s $@
