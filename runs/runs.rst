@@ -84,3 +84,13 @@ figure that the stage does not give.
      - 5 (router)
      - 29,531
      - records/r06_top_route.rst
+   * - R07
+     - ruyigi_ilv
+     - ECO of the routed top (reroute not finished); gate-level bench fixed
+     - -37.7 before
+     - \-
+     - -2.6 before
+     - \-
+     - \-
+     - 30,534 after repair
+     - records/r07_top_eco.rst

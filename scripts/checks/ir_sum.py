@@ -83,7 +83,10 @@ def at_partitions(out, net, item):
     with open(path) as stream:
         rows = [row for row in csv.DictReader(stream)]
     volts = [float(row["Voltage"]) for row in rows]
-    nominal = supply if volts and statistics.median(volts) > supply / 2 else 0.0
+    # A supply net's sources hold it at its nominal voltage, so its highest
+    # terminal is the nominal: the supply derived from the rounded mV and
+    # percent of the item is 2 mV off, too coarse to subtract from.
+    nominal = max(volts) if volts and statistics.median(volts) > supply / 2 else 0.0
     parts = [abs(float(row["Voltage"]) - nominal) for row in rows
              if re.match(r"^u_part\d$", row["Instance"].replace("\\", ""))]
     if not parts:

@@ -12,12 +12,18 @@ spine and four placements of the hardened partition `ilv_part`.
 **Status: not signed off.** The RTL is frozen at CT_DEPTH 8 (design
 specification, section 11). The partition `ilv_part` signs off: its whole run
 gives SIGNOFF PASS (run R05, recorded in `runs/signoff.csv`). The top level is
-routed to GDS with the partition placed four times, and its first whole
-sign-off run fails on setup (-37.7 ps), hold (-2.6 ps), slew and the
-gate-level workload run of the routed netlist (R06, `signoff/pending`). The
-project's own checks on the final data of both levels have not been run yet.
-The figures below come from commit `8891e3b` and the runs named in the table
-(`runs/runs.rst`).
+routed to GDS with the partition placed four times (R06); its first whole
+sign-off run failed on setup (-37.7 ps), hold (-2.6 ps), slew, clock-pin
+slew, eight M5 rule misses of the clock trunk and the gate-level runs. The
+gate-level runs now pass: the bench, not the design, was at fault (R07), and
+the sign-off's `gatesim`, `power` (337.5 mW) and `ir` (2.30%) pass on the
+R06 netlist. A scripted ECO stage (`make top-eco`, R07) repairs the timing,
+slew and trunk misses on the routed database; its reroute and the whole
+sign-off run after it had not reported when this was written, so the misses
+stay listed in `signoff/pending`. The figures below come from commit
+`8891e3b` (R05, R06) and from the runs named in the table (`runs/runs.rst`);
+the R07 figures are from the ECO's report and the sign-off's `gatesim`,
+`power` and `ir` checks run alone.
 
 ## Targets and results
 
@@ -36,7 +42,8 @@ figure and the run that gave it.
 | Utilization per partition | 53% | 52.86% routed | R05 | met |
 | Channel between partitions | at most 12 um | 8.64 um | own check `floorplan_top` (placed) | met |
 | SLVT share | at most 25% of cells | partition 19.8%; top 0% (routed) | R05, R06 | met by the flow's reports; own check on final data not run |
-| Static IR drop | at most 3% per rail | partition 0.45%; top not run | R05 | open |
+| Static IR drop | at most 3% per rail | partition 0.45%; top 2.30% (R06 netlist); summed 2.57% VDD, 2.75% VSS | R05, R07, own check `ir_sum` | met in sum; the top's share over DR-9's 1.5% |
+| Power at TT, workload | none stated | 337.5 mW (each partition 79.5 mW) | R07 (sign-off `power` on the R06 netlist) | reported |
 | Slew, capacitance, fanout | Liberty limits | partition clean; top 1,062 pins over 320 ps at SS | R05, R06 | partition met, top open |
 | Partition size | about 25,000 cells placed | 25,282 placed, 29,516 routed | R02, R05 | met |
 | Spine size | about 15,000 cells placed | about 26,000 placed (estimate corrected) | R06 | corrected |
@@ -56,6 +63,7 @@ platform of the flow scripts.
 | `make part-views` | partition abstract and one timing model per corner |
 | `make part-publish` | copies the partition's views to `views/ilv_part/`, which the top is built from |
 | `make top-place`, `make top-final` | top level placed, or routed to GDS, on the partition's views |
+| `make top-eco` | ECO of the routed top: repairs against its extraction and routes it again (the final stage reads it) |
 | `make views` | hand-off views of both levels in `build/views/` |
 | `make sheets` | decoder order sheet and pin order sheets in `doc/sheets/` |
 | `make checks` | the project's own checks across both levels |
@@ -86,13 +94,21 @@ The open items of sign-off stand in `signoff/pending`, each with its figure.
 Beyond those, the following are known.
 
 - The top's first whole run (R06) fails as listed in `signoff/pending`.
-  The slew misses come from the top's repair after global routing, which
-  keeps no slew margin; the setup misses lie in the header lookup in the
-  foot; the gate-level workload run of the routed top sees no status word,
-  while the netlist's equivalence passes, and its cause is not yet found.
-- The synthesized netlist's gate-level runs from an all-ones start stop on
-  the bank assertion of `pt_wr.sv` line 121, which is not gated by reset.
-  The fix is an assertion change in frozen RTL, so it waits for an ECO.
+  The ECO stage (R07) repairs slew with 20% margin, setup and hold with 10 ps,
+  clock-pin slew at TT by upsizing three leaf drivers, and takes the trunk
+  rule off the two nets of the M5 misses. Its first attempts showed that the
+  detailed router misreads a database extracted in its own session, and that
+  routing only the changed nets stops on a partition pin without an access
+  point; every signal net is now routed again from the guides. That reroute
+  had not finished when this was written.
+- The gate-level runs of R06 failed because Verilator 5.046 did not
+  re-evaluate a gate whose inputs only the bench's class wrote through the
+  interface; the bench now drives the design from module variables, and
+  turns the design's assertions on at the end of the first reset (R07).
+- The top's static drop at the partitions' supply pins, 2.17% (VDD) and
+  2.30% (VSS), is over the 1.5% share that the design review gives the top
+  (DR-9), while the sums with the partition's own drop are within 3%
+  (own check `ir_sum`, on the R06 netlist).
 - Flat timing, insertion and skew across both levels, the summed IR drop and
   the scan shift of the final netlists wait for the top's whole run. The
   checks `ir_sum`, `insertion` and `flat_timing` read data that a fault's copy
@@ -112,5 +128,6 @@ Beyond those, the following are known.
   the top's LVS covers.
 - The lost reset of the corner turn's fill pointer is an equivalent mutant:
   the two tiles are used symmetrically, and reset clears the emission state.
-- A bank-schedule assertion fires at time zero from an all-ones start, before
-  reset has acted; it is not gated by reset.
+- A bank-schedule assertion fired at time zero from an all-ones start, before
+  any reset; the bench now holds the design's assertions off until the first
+  reset has ended, and the RTL is unchanged.
