@@ -11,8 +11,8 @@
 #   - slew and capacitance, with a fifth of margin (the flow's repair after
 #     global routing had none, and routing lengthened the rotator's nets);
 #   - setup and hold.
-# Cells that the repairs leave alone keep their place; the nets whose pins
-# changed or moved lose their wires and are routed again.
+# Cells that the repairs leave alone keep their place; every signal net is
+# routed again from the global router's guides.
 #
 # Environment: ECO_PRE_ODB and ECO_PRE_SDC (in RESULTS_DIR), ECO_DRC (the
 # routed database's rule report), ECO_PART_TYPICAL_LIB, ECO_REPORT.
@@ -114,34 +114,9 @@ proc inst_key {inst} {
     return [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
 }
 
-proc net_key {net} {
-    set key {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend key [list [$inst getName] [[$iterm getMTerm] getName] [inst_key $inst]]
-    }
-    return [lsort $key]
-}
-
 set insts_before [dict create]
 foreach inst [$block getInsts] {
     dict set insts_before [$inst getName] [inst_key $inst]
-}
-proc guide_key {net} {
-    set key {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend key [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    return [lsort $key]
-}
-
-set nets_before [dict create]
-set guides_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set nets_before [$net getName] [net_key $net]
-    dict set guides_before [$net getName] [guide_key $net]
 }
 
 # ============================================================================
@@ -251,36 +226,18 @@ note "$new_cells new cells, $changed_cells resized or moved"
 
 global_route -end_incremental {*}$grt_args -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Nets whose pins changed or moved, new nets and nets that the global
-# router routed again lose their wires, after its last incremental round:
-# wires left on a changed net short to its old pins, and the detailed
-# router reads a wire outside its net's guides as broken.
-# The global router keeps its own routes of the nets that it routed again
-# as global wires, which the detailed router would read as drawn metal.
-set wired 0
-set global_wires 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    if {[$wire isGlobalWire]} {
-        odb::dbWire_destroy $wire
-        incr global_wires
-    } else {
-        incr wired
-    }
-}
-note "$wired nets have wires after the router's last round; $global_wires global wires taken off"
+# Every signal net loses its wires and is routed again along its guides.
+# Rerouting only the changed nets stopped in the detailed router's second
+# round on a partition pin that had lost its access point (DRT-1231,
+# u_part0/sp_grp[3], a net the repairs had not touched), and each of its
+# rounds took 15 minutes against about 2 for a route from the guides.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {$name in $rerouted || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_key $net]
-        || [dict get $guides_before $name] ne [guide_key $net]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
 note "$destroyed nets lose their wires"
@@ -289,7 +246,7 @@ global_connect
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
 # ============================================================================
-# Detailed route of the changed nets
+# Detailed route
 # ============================================================================
 set_propagated_clock [all_clocks]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
