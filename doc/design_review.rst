@@ -75,7 +75,8 @@ covers each.
      - 235 ps for the top and 285 ps for the partition, derated SS figures
        from the clock port, 572 ps in all.
      - Insertion and skew check across both levels at every corner
-     - open: needs both clock trees
+     - open: on the routed R06 data, insertion 508.6 ps at SS (within 572
+       and 600 ps) and skew 108.4 ps at SS against 100 ps
 
 2 Lesser findings
 =================
@@ -154,4 +155,6 @@ The findings of the second review are listed below.
      - The top's run loads each partition with its own run's power, and the
        summed-drop check adds both levels.
      - Summed drop check across both levels
-     - open: needs both power grids routed
+     - open: on the R06 data the sums are 2.57% (VDD) and 2.75% (VSS)
+       against 3%, but the top's share at the partitions, 2.17% and 2.30%,
+       is over the 1.5% of DR-9

@@ -33,15 +33,15 @@ figure and the run that gave it.
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, 914 ps | 0 ps | partition +2.1 ps; top -37.7 ps (42 endpoints) | R05, R06 | partition met, top open |
-| Hold at FF | 0 ps | partition +0.5 ps; top -2.6 ps (14 endpoints) | R05, R06 | partition met, top open |
+| Hold at FF | 0 ps | partition +0.5 ps; top -2.6 ps (14 endpoints); flat across both levels -20.08 ps (func), -16.38 ps (shift) | R05, R06; own check `flat_timing` on R06 data | partition met alone, top and flat open |
 | Throughput | 128 LLRs per cycle | 128 | bench `workload` | met |
 | Frame latency | at most 48 cycles | 15 (CT_DEPTH 8) | bench `workload` | met |
 | Latency to the far partition's input register | at most 5 cycles | 4 | own check `latency` | met |
-| Clock insertion | at most 600 ps | partition 257.4 ps mean; both levels 482.1 ps max at SS (flow report, routed) | R05, R06 | met by the flow's report; own check not run |
-| Skew | at most 100 ps | partition 27.2 ps; both levels 102.0 ps at SS counting the partition's SRAMs (flow report, routed) | R05, R06 | open |
+| Clock insertion | at most 600 ps | partition 257.4 ps mean; both levels 508.6 ps at SS, 346.5 ps at FF | R05; own check `insertion` on R06 data | met |
+| Skew | at most 100 ps | partition 27.2 ps; both levels 108.4 ps at SS, 94.4 ps at FF, counting the partitions' SRAMs | R05; own check `insertion` on R06 data | open at SS |
 | Utilization per partition | 53% | 52.86% routed | R05 | met |
 | Channel between partitions | at most 12 um | 8.64 um | own check `floorplan_top` (placed) | met |
-| SLVT share | at most 25% of cells | partition 19.8%; top 0% (routed) | R05, R06 | met by the flow's reports; own check on final data not run |
+| SLVT share | at most 25% of cells | partition 19.75%, spine 0%, block 15.80% | own check `slvt` on R05 and R06 final data | met |
 | Static IR drop | at most 3% per rail | partition 0.45%; top 2.30% (R06 netlist); summed 2.57% VDD, 2.75% VSS | R05, R07, own check `ir_sum` | met in sum; the top's share over DR-9's 1.5% |
 | Power at TT, workload | none stated | 337.5 mW (each partition 79.5 mW) | R07 (sign-off `power` on the R06 netlist) | reported |
 | Slew, capacitance, fanout | Liberty limits | partition clean; top 1,062 pins over 320 ps at SS | R05, R06 | partition met, top open |
@@ -109,13 +109,19 @@ Beyond those, the following are known.
   2.30% (VSS), is over the 1.5% share that the design review gives the top
   (DR-9), while the sums with the partition's own drop are within 3%
   (own check `ir_sum`, on the R06 netlist).
-- Flat timing, insertion and skew across both levels, the summed IR drop and
-  the scan shift of the final netlists wait for the top's whole run. The
-  checks `ir_sum`, `insertion` and `flat_timing` read data that a fault's copy
-  of the project does not hold, so their bad inputs in `tests/faults/` are run
-  by hand (`make check-NAME` with `PART_OUT` or `TOP_OUT` on the tampered
-  copy); the other own checks are planted as `[[fault]]` entries of the top's
-  sign-off configuration.
+- The project's own checks on the final data of R05 and R06 (run by hand
+  with `make check-NAME`): `scan` (20 chains of the top, 4 of the
+  partition, all flops), `floorplan_top` (utilization 52.86%, channels
+  8.64 um, pin order of the four placements) and `slvt` pass; `insertion`
+  fails on skew (108.4 ps at SS), `flat_timing` on setup (-37.66 ps at SS)
+  and hold (-20.08 ps at FF, relay to the partitions' input flip-flops, 17 ps
+  worse than the top's analysis through the partition's fast view, not yet
+  explained), and `ir_sum` on the top's share. They have not been run on the
+  ECO's result. The checks `ir_sum`, `insertion` and `flat_timing` read data
+  that a fault's copy of the project does not hold, so their bad inputs in
+  `tests/faults/` are run by hand (`make check-NAME` with `PART_OUT` or
+  `TOP_OUT` on the tampered copy); the other own checks are planted as
+  `[[fault]]` entries of the top's sign-off configuration.
 - The skew across both levels in the flow's routed report (102.0 ps at SS)
   counts the partition view's earliest sink, an SRAM, against the latest
   spine flip-flop; the partition pins spread from 1.4 ps at the tree to
