@@ -86,7 +86,7 @@ figure that the stage does not give.
      - records/r06_top_route.rst
    * - R07
      - ruyigi_ilv
-     - ECO of the routed top (reroute not finished); gate-level bench fixed
+     - ECO of the routed top; reroute at 4,728 violations after 6 rounds, not finished; gate-level bench fixed
      - -37.7 before
      - \-
      - -2.6 before

@@ -86,6 +86,19 @@ Three things were learned on the way, each now written into the stage:
 State
 =====
 
-The reroute from the guides was running when this record was written; its
-result, the final stage and the whole sign-off run of the top after it are
-not in this record.
+The reroute from the guides converges slowly: 49,319 violations after the
+first round, 23,097, 20,461, 7,151, 5,223 and 4,728 after the sixth, against
+30,206, 11,507, 10,416, 1,228, 547 and 295 for R06's first route. The report
+after the fifth round (``build/ruyigi_ilv/eco/reports/5_route_drc.rpt-5.rpt``)
+puts them in the foot, at x 100 to 160 um and y 0 to 40 um, on M2 to M4
+(end-of-line keep-out 1,896, shorts 1,612, spacing 407, end-of-line spacing
+387, cut spacing 341). That is the most congested part of the top at global
+route (``runs/pictures/ruyigi_ilv_congestion_r06.png``), where the ECO's 707
+slew buffers on the rotator's fan-out nets were added. The run was still
+going when this record was written; the final stage and the whole sign-off
+run after it have not run.
+
+The likelier cure is upstream of the ECO: the slew margin in the repair
+after global routing (``route.tcl``), so that the global router places those
+buffers' wires, and more room for the foot's cells, followed by a fresh
+detailed route. That is not yet tried.

@@ -18,9 +18,10 @@ slew, eight M5 rule misses of the clock trunk and the gate-level runs. The
 gate-level runs now pass: the bench, not the design, was at fault (R07), and
 the sign-off's `gatesim`, `power` (337.5 mW) and `ir` (2.30%) pass on the
 R06 netlist. A scripted ECO stage (`make top-eco`, R07) repairs the timing,
-slew and trunk misses on the routed database; its reroute and the whole
-sign-off run after it had not reported when this was written, so the misses
-stay listed in `signoff/pending`. The figures below come from commit
+slew and trunk misses on the routed database, but its reroute converges
+slowly in the congested foot (4,728 violations after six rounds) and had not
+finished when this was written; the final stage and the whole sign-off run
+after it have not run, so the misses stay listed in `signoff/pending`. The figures below come from commit
 `8891e3b` (R05, R06) and from the runs named in the table (`runs/runs.rst`);
 the R07 figures are from the ECO's report and the sign-off's `gatesim`,
 `power` and `ir` checks run alone.
@@ -100,7 +101,11 @@ Beyond those, the following are known.
   detailed router misreads a database extracted in its own session, and that
   routing only the changed nets stops on a partition pin without an access
   point; every signal net is now routed again from the guides. That reroute
-  had not finished when this was written.
+  converges slowly (49,319 violations after the first round, 4,728 after
+  the sixth, against 295 for R06's first route), all in the foot at x 100
+  to 160 um, y 0 to 40 um, where the ECO's 707 slew buffers joined the most
+  congested area. The slew margin belongs in the repair after global
+  routing, ahead of a fresh detailed route; not yet tried.
 - The gate-level runs of R06 failed because Verilator 5.046 did not
   re-evaluate a gate whose inputs only the bench's class wrote through the
   interface; the bench now drives the design from module variables, and
