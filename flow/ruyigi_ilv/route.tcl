@@ -11,7 +11,10 @@ top_clock_report $::env(REPORTS_DIR)/5_clock_before_repair.rpt
 # ============================================================================
 # Electrical repair
 # ============================================================================
-repair_design_helper
+# A fifth of slew and capacitance margin, as in the partition: without it,
+# routing left 1,062 pins over the slew limit at SS in the rotator (R06), and
+# buffers added for them after detailed routing crowded the foot (R07).
+repair_design -verbose -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
@@ -24,7 +27,11 @@ repair_timing_helper -setup
 
 # Hold buffers are RVT delay cells, as after the tree.
 set hold_buffers [get_lib_cells {*/HB*xp67_ASAP7_75t_R */BUFx2_ASAP7_75t_R}]
+# Flat timing across both levels read the hold of the relay-to-partition
+# paths 17 ps worse than the top's analysis through the partition's fast
+# view (R06), so hold is repaired here with 30 ps of margin.
 unset_dont_use $hold_buffers
+set ::env(HOLD_SLACK_MARGIN) 30
 repair_timing_helper -hold
 set_dont_use $hold_buffers
 
