@@ -29,9 +29,10 @@ repair_timing_helper -setup
 set hold_buffers [get_lib_cells {*/HB*xp67_ASAP7_75t_R */BUFx2_ASAP7_75t_R}]
 # Flat timing across both levels read the hold of the relay-to-partition
 # paths 17 ps worse than the top's analysis through the partition's fast
-# view (R06), so hold is repaired here with 30 ps of margin.
+# view (R06). A hold margin of 30 ps here took 2,728 hold buffers and left
+# setup at -70.0 ps at SS after global route (R07), so the stage keeps the
+# flow's 10 ps, and the gap between view and flat timing stays open.
 unset_dont_use $hold_buffers
-set ::env(HOLD_SLACK_MARGIN) 30
 repair_timing_helper -hold
 set_dont_use $hold_buffers
 
