@@ -102,3 +102,29 @@ The likelier cure is upstream of the ECO: the slew margin in the repair
 after global routing (``route.tcl``), so that the global router places those
 buffers' wires, and more room for the foot's cells, followed by a fresh
 detailed route. That is not yet tried.
+
+Route stage with margins
+========================
+
+The repair after global routing (``route.tcl``) was then given a slew and
+capacitance margin of 20% and, in a first try, a hold margin of 30 ps for the
+17 ps by which flat timing read the relay-to-partition hold worse than the
+top's analysis. Judged at global route (the flow's ``5_clock.rpt``):
+
+=========================  ==============  ==============
+Figure                     R06 (no margin) 20% slew, 30 ps hold
+=========================  ==============  ==============
+slew nets repaired         \-              352 (651 buffers)
+hold endpoints repaired    \-              3,216 (2,728 hold buffers)
+worst setup slack, SS      +8.2 ps         -70.0 ps
+setup TNS, SS              0               -411.0 ps
+worst hold slack, FF       +10.0 ps        +13.6 ps
+cells                      29,531          32,778
+both levels, max, SS       460.0 ps        463.8 ps
+=========================  ==============  ==============
+
+The setup repair's own report ended at +32.5 ps before the hold repair, so
+the hold buffers cost the setup. The run was stopped before detailed
+routing, the hold margin went back to the flow's 10 ps, and the stage was
+started again with the slew margin alone; that run had not reached detailed
+routing when this record was written.
