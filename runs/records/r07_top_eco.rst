@@ -126,5 +126,10 @@ both levels, max, SS       460.0 ps        463.8 ps
 The setup repair's own report ended at +32.5 ps before the hold repair, so
 the hold buffers cost the setup. The run was stopped before detailed
 routing, the hold margin went back to the flow's 10 ps, and the stage was
-started again with the slew margin alone; that run had not reached detailed
-routing when this record was written.
+started again with the slew margin alone. At global route it gave setup
++29.8 ps at SS (TNS 0), hold +10.0 ps at FF (121 hold buffers), 30,072 cells,
+29 edges over capacity (the known ones beside the partitions' pins, 19 on
+M6), and insertion across both levels of 460.0 ps at SS with 96.1 ps of
+skew. Its detailed route had started and not ended when this record was
+written. The ECO run on R06's route was stopped at 3,817 violations after
+its tenth round, since its input is superseded by this route.

@@ -104,8 +104,11 @@ Beyond those, the following are known.
   converges slowly (49,319 violations after the first round, 4,728 after
   the sixth, against 295 for R06's first route), all in the foot at x 100
   to 160 um, y 0 to 40 um, where the ECO's 707 slew buffers joined the most
-  congested area. The slew margin belongs in the repair after global
-  routing, ahead of a fresh detailed route; not yet tried.
+  congested area. With the slew margin in the repair after global
+  routing instead, the top's global route gives setup +29.8 ps at SS and
+  hold +10.0 ps at FF (R07, against +8.2 ps and +10.0 ps in R06); its fresh
+  detailed route had not ended when this was written, and the ECO then runs
+  on its result.
 - The gate-level runs of R06 failed because Verilator 5.046 did not
   re-evaluate a gate whose inputs only the bench's class wrote through the
   interface; the bench now drives the design from module variables, and
