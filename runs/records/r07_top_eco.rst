@@ -130,6 +130,7 @@ started again with the slew margin alone. At global route it gave setup
 +29.8 ps at SS (TNS 0), hold +10.0 ps at FF (121 hold buffers), 30,072 cells,
 29 edges over capacity (the known ones beside the partitions' pins, 19 on
 M6), and insertion across both levels of 460.0 ps at SS with 96.1 ps of
-skew. Its detailed route had started and not ended when this record was
-written. The ECO run on R06's route was stopped at 3,817 violations after
+skew. Its detailed route had given 30,874 and 11,540 violations after its
+first two rounds (R06's first route: 30,206 and 11,507) and had not ended
+when this record was written. The ECO run on R06's route was stopped at 3,817 violations after
 its tenth round, since its input is superseded by this route.
