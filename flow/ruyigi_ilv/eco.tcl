@@ -8,11 +8,11 @@
 #     do not fit at the clk port and at a partition's clock pin;
 #   - clock-pin slew at the typical corner, by upsizing leaf drivers, ahead
 #     of the timing repairs, since it moves the clock's arrivals;
-#   - slew and capacitance, with a fifth of margin (the flow's repair after
-#     global routing had none, and routing lengthened the rotator's nets);
-#   - setup and hold.
-# Cells that the repairs leave alone keep their place; every signal net is
-# routed again from the global router's guides.
+#   - slew and capacitance, setup and hold, with small margins.
+# A database with nothing to repair passes on unchanged. Cells that the
+# repairs leave alone keep their place; the nets of a small repair, or every
+# signal net after a large one, are routed again from the global router's
+# guides.
 #
 # Environment: ECO_PRE_ODB and ECO_PRE_SDC (in RESULTS_DIR), ECO_DRC (the
 # routed database's rule report), ECO_PART_TYPICAL_LIB, ECO_REPORT.
@@ -149,6 +149,24 @@ foreach name $missed {
 }
 note "[llength $missed] nets with rule misses: [join $missed { }]"
 
+# A routed database with nothing to repair passes on unchanged: the reroute
+# that any change brings costs over an hour here.
+set misses [llength $missed]
+foreach corner {slow fast typical} {
+    if {[sta::worst_slack_scene [sta::find_scene $corner] max] < 0.0} { incr misses }
+    if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0.0} { incr misses }
+}
+incr misses [sta::max_slew_violation_count]
+incr misses [sta::max_capacitance_violation_count]
+incr misses [llength [slow_clock_pins 55.0]]
+if {$misses == 0} {
+    note "nothing to repair: the routed database passes on unchanged"
+    close $report
+    file copy -force $::env(RESULTS_DIR)/$::env(ECO_PRE_ODB) $::env(RESULTS_DIR)/5_route.odb
+    file copy -force $::env(RESULTS_DIR)/$::env(ECO_PRE_SDC) $::env(RESULTS_DIR)/5_route.sdc
+    exit 0
+}
+
 # ============================================================================
 # Repairs
 # ============================================================================
@@ -194,12 +212,17 @@ foreach corner {slow fast typical} {
 }
 state reloaded
 
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# The stage after global routing repaired with 20% of slew margin and 10 ps
+# of timing margin. Here the parasitics are extracted, as the sign-off's
+# are, so the margins are only what keeps a repair from ending on the
+# limit. Wider ones would also change cells that meet their limits, and
+# past a few hundred changed cells the whole top is routed again.
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
 
 set hold_buffers [get_lib_cells {*/HB*xp67_ASAP7_75t_R */BUFx2_ASAP7_75t_R}]
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 3 -verbose
 set_dont_use $hold_buffers
 
 # ============================================================================
@@ -226,14 +249,52 @@ note "$new_cells new cells, $changed_cells resized or moved"
 
 global_route -end_incremental {*}$grt_args -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Every signal net loses its wires and is routed again along its guides.
-# Rerouting only the changed nets stopped in the detailed router's second
-# round on a partition pin that had lost its access point (DRT-1231,
-# u_part0/sp_grp[3], a net the repairs had not touched), and each of its
-# rounds took 15 minutes against about 2 for a route from the guides.
+# A small repair reroutes the nets of the new and changed cells, and every
+# net of a partition that one of them reaches: when a partition kept wires on
+# its other pins, the router found no access point at one of them
+# (DRT-1231, u_part0/sp_grp[3], R07). A larger repair routes every signal
+# net again along its guides: routing only the changed nets of 1,003 new
+# cells stopped on that error, and each of its rounds took 15 minutes
+# against about 2 for a route from the guides.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne [inst_key $inst]} {
+        lappend touched $inst
+    }
+}
+set small_limit 400
+set reroute {}
+if {[llength $touched] <= $small_limit} {
+    set macros {}
+    foreach inst $touched {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set reroute [$net getName] $net
+            foreach other [$net getITerms] {
+                set owner [$other getInst]
+                if {[[$owner getMaster] isBlock]} { dict set macros [$owner getName] $owner }
+            }
+        }
+    }
+    dict for {name macro} $macros {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set reroute [$net getName] $net
+        }
+    }
+    note "small repair: [llength $touched] cells touched, [dict size $reroute] nets rerouted ([dict size $macros] partitions among their cells)"
+} else {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set reroute [$net getName] $net
+    }
+    note "large repair: [llength $touched] cells touched, every signal net rerouted"
+}
 set destroyed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+dict for {name net} $reroute {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire

@@ -9,6 +9,64 @@ estimate_parasitics -global_routing
 top_clock_report $::env(REPORTS_DIR)/5_clock_before_repair.rpt
 
 # ============================================================================
+# Leaf drivers of the register tree beside their flip-flops
+# ============================================================================
+# Legalisation after the tree left some leaf buffers far from their flip-
+# flops in the crowded foot: clkbuf_3_3_0_clk_regs stood 30 um above its 18
+# flip-flops, and their clock pins read 70 ps of slew at the typical corner
+# (R07 at global route) against the specification's 60 ps. A leaf buffer
+# whose flip-flops see over 50 ps at the slow corner goes to their centre,
+# and detailed placement legalises it there.
+proc leaf_nets_over {limit} {
+    sta::worst_slack_cmd max
+    set scene [list [sta::find_scene slow]]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set pin [sta::find_pin "[$inst getName]/CLK"]
+        set slew [[lindex [$pin vertices] 0] slew_scenes_string rise $scene max 0 4]
+        if {$slew <= $limit} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ni $found} { lappend found $net }
+    }
+    return $found
+}
+
+# The clk port's net keeps the minimum width: with the trunk rule, the wide
+# wire at the port broke the M5 rules beside scan_in[0] (R06, four misses).
+[[ord::get_db_block] findNet clk] setNonDefaultRule NULL
+
+global_route -start_incremental
+set moved 0
+foreach net [leaf_nets_over 50.0] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr sinks
+    }
+    if {!$sinks} continue
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    $inst setPlacementStatus PLACED
+    utl::info FLW 963 [format "clock leaf %s (%d flip-flops) moved from (%.2f %.2f) to their centre" \
+        [$inst getName] $sinks [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}]]
+    incr moved
+}
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+utl::info FLW 964 "clock tree: $moved leaf buffers moved to their flip-flops, [llength [leaf_nets_over 50.0]] leaf nets still over 50 ps (slow)"
+
+# ============================================================================
 # Electrical repair
 # ============================================================================
 # A fifth of slew and capacitance margin, as in the partition: without it,
@@ -28,10 +86,14 @@ repair_timing_helper -setup
 # Hold buffers are RVT delay cells, as after the tree.
 set hold_buffers [get_lib_cells {*/HB*xp67_ASAP7_75t_R */BUFx2_ASAP7_75t_R}]
 # Flat timing across both levels read the hold of the relay-to-partition
-# paths 17 ps worse than the top's analysis through the partition's fast
-# view (R06). A hold margin of 30 ps here took 2,728 hold buffers and left
-# setup at -70.0 ps at SS after global route (R07), so the stage keeps the
-# flow's 10 ps, and the gap between view and flat timing stays open.
+# paths 17.5 ps worse than the top's analysis through the partition's fast
+# view (R06: -20.1 ps against -2.6 ps at u_part0/u_in/in_llr[64]); the
+# partition's own tree was 20 ps later in flat timing, where its clock pin
+# sees the slew of the top's trunk. A hold margin of 30 ps everywhere took
+# 2,728 hold buffers and left setup at -70.0 ps at SS after global route
+# (R07). The flow's 10 ps stay, and the checks at the partitions' inputs
+# alone get 20 ps more hold uncertainty than the constraints' 8 ps.
+set_clock_uncertainty -hold 28.0 [partition_pins]
 unset_dont_use $hold_buffers
 repair_timing_helper -hold
 set_dont_use $hold_buffers
