@@ -249,8 +249,8 @@ note "$new_cells new cells, $changed_cells resized or moved"
 
 global_route -end_incremental {*}$grt_args -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# A small repair reroutes the nets of the new and changed cells, and every
-# net of a partition that one of them reaches: when a partition kept wires on
+# A small repair reroutes the nets with rule misses and the nets of the new
+# and changed cells, and every net of a partition that one of them reaches: when a partition kept wires on
 # its other pins, the router found no access point at one of them
 # (DRT-1231, u_part0/sp_grp[3], R07). A larger repair routes every signal
 # net again along its guides: routing only the changed nets of 1,003 new
@@ -266,16 +266,21 @@ foreach inst [$block getInsts] {
 set small_limit 400
 set reroute {}
 if {[llength $touched] <= $small_limit} {
-    set macros {}
+    # The nets with rule misses, and the nets of the touched cells
+    set nets [lmap name $missed {$block findNet $name}]
     foreach inst $touched {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            dict set reroute [$net getName] $net
-            foreach other [$net getITerms] {
-                set owner [$other getInst]
-                if {[[$owner getMaster] isBlock]} { dict set macros [$owner getName] $owner }
-            }
+            lappend nets $net
+        }
+    }
+    set macros {}
+    foreach net $nets {
+        dict set reroute [$net getName] $net
+        foreach other [$net getITerms] {
+            set owner [$other getInst]
+            if {[[$owner getMaster] isBlock]} { dict set macros [$owner getName] $owner }
         }
     }
     dict for {name macro} $macros {
