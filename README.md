@@ -94,21 +94,26 @@ platform of the flow scripts.
 The open items of sign-off stand in `signoff/pending`, each with its figure.
 Beyond those, the following are known.
 
-- The top's first whole run (R06) fails as listed in `signoff/pending`.
-  The ECO stage (R07) repairs slew with 20% margin, setup and hold with 10 ps,
-  clock-pin slew at TT by upsizing three leaf drivers, and takes the trunk
-  rule off the two nets of the M5 misses. Its first attempts showed that the
-  detailed router misreads a database extracted in its own session, and that
-  routing only the changed nets stops on a partition pin without an access
-  point; every signal net is now routed again from the guides. That reroute
-  converges slowly (49,319 violations after the first round, 4,728 after
-  the sixth, against 295 for R06's first route), all in the foot at x 100
-  to 160 um, y 0 to 40 um, where the ECO's 707 slew buffers joined the most
-  congested area. With the slew margin in the repair after global
-  routing instead, the top's global route gives setup +29.8 ps at SS and
-  hold +10.0 ps at FF (R07, against +8.2 ps and +10.0 ps in R06); its fresh
-  detailed route had not ended when this was written, and the ECO then runs
-  on its result.
+- The top was routed again (R08) with a hold uncertainty of 28 ps at the
+  partitions' clock pins in the repair after global routing, for the 17.5 ps
+  by which flat timing read the relay-to-partition hold worse than the view
+  did (R06). The cause is the partition branch of the clock: the net from
+  `clock_part_repeater_2` brings the edge to `u_part0`'s first clock buffer
+  with 74.8 ps of slew at FF, while the partition's views assume the sharp
+  edge that it saw alone. A repeater beside each partition's clock pin, with
+  the spine balanced to it, would remove the gap at its source; that is not
+  yet done.
+- Detailed routing leaves the trunk rule's wide M5 wire too close to
+  `u_part0`'s edge at its clock pin (R06, R08); the ECO takes the rule off
+  that net and upsizes its driver.
+- The ECO reroutes every signal net after a repair of more than 400 cells
+  (R08: 680 new or moved cells). A trial that rerouted only the touched nets
+  (1,388 nets) stopped on a flip-flop pin without an access point
+  (DRT-1231) that the repairs had not touched.
+- After detailed routing, setup at SS read 95 ps worse than at global
+  route on one net in the foot (`u_in/_2029_`, an INVx1 whose routed net gave
+  386 ps of slew), and the partitions' clock pins arrived 32 ps later at FF
+  than estimated (R08); the ECO repairs against the extracted parasitics.
 - The gate-level runs of R06 failed because Verilator 5.046 did not
   re-evaluate a gate whose inputs only the bench's class wrote through the
   interface; the bench now drives the design from module variables, and
