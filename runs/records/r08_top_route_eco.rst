@@ -95,3 +95,21 @@ The full reroute gave 28,946 violations after its first round, 1,086 after
 the tenth and 167 after the sixteenth, all in the foot at x 140 to 160 um,
 y 0 to 20 um, on M2 to M4 (the report after the tenth round:
 end-of-line keep-out 157, shorts 117, spacing 33).
+
+It went on slowly: 258 after the fourteenth round, 167 after the sixteenth,
+1,278 after the seventeenth (a round with a wider search), then 243, 208
+and 1,595 after the 23rd to 25th, each round taking about five minutes. The
+reroute was still running when this record was written, so the final stage,
+the whole sign-off run and the project's own checks on R08 have not run.
+Two lessons for the next route of the top: the slew repair after global
+routing does not see the detours of the foot's routed nets (one INVx1 net
+went from within the limit to 386 ps), and the foot at x 140 to 160 um,
+y 0 to 20 um, is where every reroute converges last; more room there, or
+the repair's buffers placed before detailed routing, is the likelier cure
+than another ECO.
+
+The sign-off's ``drc`` was run alone on R06's GDS (``signoff run
+signoff/ruyigi_ilv.toml --only drc``, 219 of the die's 1,092 windows,
+32 minutes): it failed on M5.AUX.3 and M5.W.3, four markers each, all at the
+``clk`` port's wide wire at (135.6, 0.2) um, which R08's route stage removes
+by taking the trunk rule off that net.

@@ -11,20 +11,20 @@ spine and four placements of the hardened partition `ilv_part`.
 
 **Status: not signed off.** The RTL is frozen at CT_DEPTH 8 (design
 specification, section 11). The partition `ilv_part` signs off: its whole run
-gives SIGNOFF PASS (run R05, recorded in `runs/signoff.csv`). The top level is
-routed to GDS with the partition placed four times (R06); its first whole
+gives SIGNOFF PASS (run R05, recorded in `runs/signoff.csv`). The top level
+was routed to GDS with the partition placed four times (R06); its whole
 sign-off run failed on setup (-37.7 ps), hold (-2.6 ps), slew, clock-pin
-slew, eight M5 rule misses of the clock trunk and the gate-level runs. The
-gate-level runs now pass: the bench, not the design, was at fault (R07), and
-the sign-off's `gatesim`, `power` (337.5 mW) and `ir` (2.30%) pass on the
-R06 netlist. A scripted ECO stage (`make top-eco`, R07) repairs the timing,
-slew and trunk misses on the routed database, but its reroute converges
-slowly in the congested foot (4,728 violations after six rounds) and had not
-finished when this was written; the final stage and the whole sign-off run
-after it have not run, so the misses stay listed in `signoff/pending`. The figures below come from commit
-`8891e3b` (R05, R06) and from the runs named in the table (`runs/runs.rst`);
-the R07 figures are from the ECO's report and the sign-off's `gatesim`,
-`power` and `ir` checks run alone.
+slew, the clock trunk's M5 rule misses and DRC at the clk port (drc run
+alone later), and its gate-level runs, which now pass (a bench fault, R07).
+The top was then routed again (R08) with the slew margin, leaf clock
+buffers moved to their flip-flops, the trunk rule off the port's net and a
+hold margin at the partitions' inputs for the gap to flat timing; its route
+ended with one router miss. Its ECO against extracted parasitics (setup
+-67.3 ps before repair) reroutes every signal net and had not converged
+(208 violations after its 24th round, 1,595 after the 25th) when this was written, so no sign-off
+run of R08 has reported and the misses stay listed in `signoff/pending`.
+The figures below come from commit `8891e3b` (R05, R06) and from the runs
+named in the table (`runs/runs.rst`).
 
 ## Targets and results
 
