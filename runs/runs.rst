@@ -96,7 +96,7 @@ figure that the stage does not give.
      - records/r07_top_eco.rst
    * - R08
      - ruyigi_ilv
-     - routed again (1 router miss); ECO reroute at 208 violations after 24 rounds and 1,595 after 25, not finished
+     - routed again (1 router miss); ECO reroute at 208 violations after iteration 24 and 1,595 after iteration 25, not finished
      - +28.2 at global route; -67.3 routed, before ECO
      - \-
      - -0.4 at global route; -6.3 routed, before ECO (28 ps at partition pins)

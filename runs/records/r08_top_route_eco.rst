@@ -91,14 +91,14 @@ round (the full reroute: 28,946), then it stopped in the third round on
 whose net the repairs had not touched. The stage keeps the full reroute for
 repairs of this size.
 
-The full reroute gave 28,946 violations after its first round, 1,086 after
-the tenth and 167 after the sixteenth, all in the foot at x 140 to 160 um,
-y 0 to 20 um, on M2 to M4 (the report after the tenth round:
+The full reroute gave 28,946 violations after the router's iteration 0,
+1,086 after iteration 6 and 366 after iteration 10, most of them in the foot
+at x 140 to 160 um, y 0 to 20 um, on M2 to M4 (the report of iteration 10:
 end-of-line keep-out 157, shorts 117, spacing 33).
 
-It went on slowly: 258 after the fourteenth round, 167 after the sixteenth,
-1,278 after the seventeenth (a round with a wider search), then 243, 208
-and 1,595 after the 23rd to 25th, each round taking about five minutes. The
+It went on slowly: 258 after iteration 13, 167 after iteration 16, 1,278
+after iteration 17 (a round with a wider search), then 243, 208 and 1,595
+after iterations 23 to 25, each taking about five minutes. The
 reroute was still running when this record was written, so the final stage,
 the whole sign-off run and the project's own checks on R08 have not run.
 Two lessons for the next route of the top: the slew repair after global

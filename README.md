@@ -21,7 +21,7 @@ buffers moved to their flip-flops, the trunk rule off the port's net and a
 hold margin at the partitions' inputs for the gap to flat timing; its route
 ended with one router miss. Its ECO against extracted parasitics (setup
 -67.3 ps before repair) reroutes every signal net and had not converged
-(208 violations after its 24th round, 1,595 after the 25th) when this was written, so no sign-off
+(208 violations after the router's iteration 24, 1,595 after iteration 25) when this was written, so no sign-off
 run of R08 has reported and the misses stay listed in `signoff/pending`.
 The figures below come from commit `8891e3b` (R05, R06) and from the runs
 named in the table (`runs/runs.rst`).
@@ -127,10 +127,10 @@ Beyond those, the following are known.
   partition, all flops), `floorplan_top` (utilization 52.86%, channels
   8.64 um, pin order of the four placements) and `slvt` pass; `insertion`
   fails on skew (108.4 ps at SS), `flat_timing` on setup (-37.66 ps at SS)
-  and hold (-20.08 ps at FF, relay to the partitions' input flip-flops, 17 ps
-  worse than the top's analysis through the partition's fast view, not yet
-  explained), and `ir_sum` on the top's share. They have not been run on the
-  ECO's result. The checks `ir_sum`, `insertion` and `flat_timing` read data
+  and hold (-20.08 ps at FF, relay to the partitions' input flip-flops, 17.5 ps
+  worse than the top's analysis through the partition's fast view, for the
+  clock slew at the partition's pin; see above), and `ir_sum` on the top's
+  share. They have not been run on R08. The checks `ir_sum`, `insertion` and `flat_timing` read data
   that a fault's copy of the project does not hold, so their bad inputs in
   `tests/faults/` are run by hand (`make check-NAME` with `PART_OUT` or
   `TOP_OUT` on the tampered copy); the other own checks are planted as
