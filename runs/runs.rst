@@ -104,3 +104,13 @@ figure that the stage does not give.
      - 1 (router)
      - 30,373
      - records/r08_top_route_eco.rst
+   * - R09
+     - ruyigi_ilv
+     - R08's route to GDS without ECO, whole sign-off run (FAIL: stale pending rows; open slack, slew, one router miss; drc clean)
+     - -67.3
+     - -437.6
+     - -3.9
+     - \-
+     - 1 (router), 0 (drc)
+     - 30,373
+     - records/r09_top_signoff_pre_eco.rst

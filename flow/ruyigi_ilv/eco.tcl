@@ -9,10 +9,11 @@
 #   - clock-pin slew at the typical corner, by upsizing leaf drivers, ahead
 #     of the timing repairs, since it moves the clock's arrivals;
 #   - slew and capacitance, setup and hold, with small margins.
+#   - hold at the partitions' inputs with 20 ps more margin, for the gap
+#     between flat timing and the partition's fast view.
 # A database with nothing to repair passes on unchanged. Cells that the
-# repairs leave alone keep their place; the nets of a small repair, or every
-# signal net after a large one, are routed again from the global router's
-# guides.
+# repairs leave alone keep their place, and every signal net is routed again
+# from the global router's guides.
 #
 # Environment: ECO_PRE_ODB and ECO_PRE_SDC (in RESULTS_DIR), ECO_DRC (the
 # routed database's rule report), ECO_PART_TYPICAL_LIB, ECO_REPORT.
@@ -172,6 +173,23 @@ if {$misses == 0} {
 # ============================================================================
 remove_fillers
 
+# Cells in place stay there. Legalisation after the R08 repairs moved 579
+# cells, 477 of them in the bottom rows of the foot, where the hold buffers
+# of the input ports stood; the router then left over 200 misses there after
+# 24 rounds, against 10 after 12 rounds when the route stage routed the same
+# cells unmoved. Every placed cell is held FIRM from here until after
+# legalisation, so that only new and resized cells move. The status changes
+# before the incremental global route starts, which would otherwise mark
+# every net of each cell.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held [$inst getName]
+    }
+}
+note "[llength $held] placed cells held in place"
+
 # The router starts from the stored guides. As at the global-route stage,
 # five congestion rounds and no timing weights: the edges beside the
 # partitions' pins stay over capacity whatever the rounds do. Nets that the
@@ -223,15 +241,69 @@ repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
 set hold_buffers [get_lib_cells {*/HB*xp67_ASAP7_75t_R */BUFx2_ASAP7_75t_R}]
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 3 -verbose
+
+# Hold at the partitions' inputs. Flat timing across both levels read the
+# relay-to-partition hold 17.5 ps worse than this analysis through the
+# partition's fast view (R06: -20.1 against -2.6 ps), since the view assumes
+# the sharp clock edge that the partition saw alone. Clock uncertainty set on
+# the partitions' clock pins does not reach the view's hold checks in this
+# analysis (R08's route stage: the same worst hold with and without 28 ps),
+# so each partition input whose hold slack at the fast corner is under
+# 21 ps (the gap and the 3 ps margin) gets delay cells in front
+# of it, as long as its setup slack at the slow corner keeps 30 ps.
+set part_hold_target 21.0
+set part_setup_floor 30.0
+set part_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set part_inputs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ilv_part"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        lappend part_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+}
+set part_added 0
+set part_short {}
+foreach name $part_inputs {
+    for {set round 0} {$round < 3} {incr round} {
+        set pin [get_pins $name]
+        set hold [get_property $pin slack_min]
+        if {![string is double -strict $hold] || $hold >= $part_hold_target} break
+        set setup [get_property $pin slack_max]
+        set need [expr {$part_hold_target - $hold}]
+        # The smallest delay cell that covers the need, else the largest
+        set cell [lindex $part_hold_cells end]
+        foreach {candidate delay} {HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 28} {
+            if {$delay >= $need} { set cell $candidate; break }
+        }
+        if {[string is double -strict $setup] && $setup - 3.0 * $need < $part_setup_floor} {
+            lappend part_short [format "%s (hold %.1f ps, setup %.1f ps)" $name $hold $setup]
+            break
+        }
+        # Named here: without a name the command stops in this build.
+        insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+            -buffer_name part_hold_$part_added -net_name part_hold_net_$part_added
+        incr part_added
+    }
+}
+note "partition inputs: [llength $part_inputs] pins, $part_added delay cells added for a hold slack of $part_hold_target ps at the fast corner"
+foreach entry $part_short {
+    note "partition input left short of the target, setup would fall under $part_setup_floor ps: $entry"
+}
 set_dont_use $hold_buffers
 
 # ============================================================================
 # Legalisation
 # ============================================================================
-# The placer moves only the cells that are not legal, the new and the
-# resized ones among them. Cells are not locked around it: a change of
-# placement status marks every net of the cell for the global router, which
-# then routes all nets again, and their guides no longer match their wires.
+# The placer moves only the new and the resized cells; the others are held
+# FIRM (see above).
+foreach name $held {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[lindex [dict get $insts_before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 check_placement -verbose
 
@@ -249,55 +321,29 @@ note "$new_cells new cells, $changed_cells resized or moved"
 
 global_route -end_incremental {*}$grt_args -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# A small repair reroutes the nets with rule misses and the nets of the new
-# and changed cells, and every net of a partition that one of them reaches: when a partition kept wires on
-# its other pins, the router found no access point at one of them
-# (DRT-1231, u_part0/sp_grp[3], R07). A larger repair routes every signal
-# net again along its guides: routing only the changed nets of 1,003 new
-# cells stopped on that error, and each of its rounds took 15 minutes
-# against about 2 for a route from the guides.
-set touched {}
+# The held cells are placed again once the global router has its guides.
+foreach name $held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+}
+
+# Every signal net is routed again along its guides. Routing only the nets
+# of the touched cells (R08 trial, 1,388 nets) took as long a round as the
+# whole top, left 2,339 misses after two rounds and stopped on a flip-flop
+# pin without an access point (DRT-1231) that the repairs had not touched.
+set touched 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne [inst_key $inst]} {
-        lappend touched $inst
+        incr touched
     }
 }
-set small_limit 400
 set reroute {}
-if {[llength $touched] <= $small_limit} {
-    # The nets with rule misses, and the nets of the touched cells
-    set nets [lmap name $missed {$block findNet $name}]
-    foreach inst $touched {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            lappend nets $net
-        }
-    }
-    set macros {}
-    foreach net $nets {
-        dict set reroute [$net getName] $net
-        foreach other [$net getITerms] {
-            set owner [$other getInst]
-            if {[[$owner getMaster] isBlock]} { dict set macros [$owner getName] $owner }
-        }
-    }
-    dict for {name macro} $macros {
-        foreach iterm [$macro getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            dict set reroute [$net getName] $net
-        }
-    }
-    note "small repair: [llength $touched] cells touched, [dict size $reroute] nets rerouted ([dict size $macros] partitions among their cells)"
-} else {
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        dict set reroute [$net getName] $net
-    }
-    note "large repair: [llength $touched] cells touched, every signal net rerouted"
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set reroute [$net getName] $net
 }
+note "$touched cells new, resized or moved; every signal net rerouted"
 set destroyed 0
 dict for {name net} $reroute {
     set wire [$net getWire]
