@@ -114,3 +114,13 @@ figure that the stage does not give.
      - 1 (router), 0 (drc)
      - 30,373
      - records/r09_top_signoff_pre_eco.rst
+   * - R10
+     - ruyigi_ilv
+     - ECO with placed cells held and a whole reroute (0 router violations), GDS, whole sign-off run (OPEN: setup, slew)
+     - -31.6
+     - -452.1
+     - +1.1
+     - \-
+     - 0 (router), 0 (drc)
+     - 30,703
+     - records/r10_top_eco_signoff.rst
