@@ -124,3 +124,13 @@ figure that the stage does not give.
      - 0 (router), 0 (drc)
      - 30,703
      - records/r10_top_eco_signoff.rst
+   * - R11
+     - ruyigi_ilv
+     - second ECO round on R10 with a partial reroute, final report only (not kept: worse than R10)
+     - -53.4 (flow report)
+     - -2,600.8 (flow report)
+     - +2.3 (flow report)
+     - \-
+     - 3 (router, Rect Only on M5)
+     - 30,738
+     - records/r11_top_eco_second_round.rst

@@ -82,6 +82,13 @@ $(TOP_STAMPS)/eco: FORCE
 	@$(STAMP) $@ $(TOP_BACKEND) $(TOP_FLOW_SDC) flow/ruyigi_ilv/eco.tcl flow/ruyigi_ilv/eco_extract.tcl flow/ruyigi_ilv/clock_levels.tcl \
 	    flow/ruyigi_ilv/fastroute.tcl flow/common/clock_report.tcl $(TOP_PART_TYPICAL) $(TOP_SETTINGS)
 
+$(TOP_STAMPS)/eco_timing: FORCE
+	@$(STAMP) $@ $(TOP_BACKEND) $(TOP_FLOW_SDC) flow/ruyigi_ilv/eco_timing.tcl \
+	    flow/ruyigi_ilv/eco_extract.tcl flow/ruyigi_ilv/fastroute.tcl $(TOP_PART_TYPICAL) $(TOP_SETTINGS)
+
+$(TOP_STAMPS)/eco_route: FORCE
+	@$(STAMP) $@ $(TOP_BACKEND) flow/ruyigi_ilv/eco_route.tcl $(TOP_SETTINGS)
+
 $(TOP_STAMPS)/final: FORCE
 	@$(STAMP) $@ $(TOP_BACKEND) $(TOP_SETTINGS)
 
@@ -226,12 +233,67 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco
 	test -s $@
 
 # ----------------------------------------------------------------------------
+# Second ECO round
+# ----------------------------------------------------------------------------
+# eco_timing.tcl repairs the first round's route against its extraction and
+# takes the wires off only the nets that it changes; eco_route.tcl routes
+# them. Where the router stops on a pin without an access point (DRT-1231),
+# the pin joins eco_access_pins.txt and the route runs again, up to four
+# times. It works in a folder of its own. It is not part of the chain to
+# the final stage: on R10 (run R11) the nets that it routed again came out
+# far longer than the global router had estimated, and setup at SS went
+# from -31.6 to -53.4 ps with 88 slew misses, against 31 before it.
+TOP_ECO2         := $(TOP_BUILD)/eco_timing
+TOP_ECO2_RESULTS := $(TOP_ECO2)/results
+TOP_ECO2_REPORTS := $(TOP_ECO2)/reports
+TOP_ECO2_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_ORFS_VARS) \
+                    RESULTS_DIR=$(TOP_ECO2_RESULTS) REPORTS_DIR=$(TOP_ECO2_REPORTS) LOG_DIR=$(TOP_ECO2)/logs
+TOP_ECO2_PINS    := $(TOP_ECO2_RESULTS)/eco_access_pins.txt
+
+.PHONY: top-eco-timing
+top-eco-timing: $(TOP_ECO2_RESULTS)/5_route.odb
+
+# The repair writes 5_4_eco_placed.odb, or 5_route.odb itself when there is
+# nothing to repair.
+$(TOP_ECO2_RESULTS)/5_4_eco_placed.odb: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_STAMPS)/eco_timing
+	mkdir -p $(TOP_ECO2_RESULTS) $(TOP_ECO2_REPORTS) $(TOP_ECO2)/logs
+	cp $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO2_RESULTS)/5_route_pre_eco.odb
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO2_RESULTS)/5_route_pre_eco.sdc
+	rm -f $@ $(TOP_ECO2_RESULTS)/5_route.odb
+	EXTRACT_ODB=$(TOP_ECO2_RESULTS)/5_route_pre_eco.odb EXTRACT_SPEF=$(TOP_ECO2_RESULTS)/eco_before.spef \
+	    $(TOP_ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
+	test -s $(TOP_ECO2_RESULTS)/eco_before.spef
+	ECO_PRE_ODB=5_route_pre_eco.odb ECO_PRE_SDC=5_route_pre_eco.sdc ECO_SPEF=$(TOP_ECO2_RESULTS)/eco_before.spef \
+	    ECO_PART_TYPICAL_LIB=$(TOP_PART_TYPICAL) ECO_REPORT=$(TOP_ECO2_REPORTS)/eco.rpt \
+	    $(TOP_ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_timing
+	if [ -s $(TOP_ECO2_RESULTS)/5_route.odb ]; then cp $(TOP_ECO2_RESULTS)/5_route.odb $@; fi
+	test -s $@
+
+$(TOP_ECO2_RESULTS)/5_route.odb: $(TOP_ECO2_RESULTS)/5_4_eco_placed.odb $(TOP_STAMPS)/eco_route
+	rm -f $(TOP_ECO2_PINS)
+	if cmp -s $< $(TOP_ECO2_RESULTS)/5_route_pre_eco.odb; then \
+	    cp $< $@; cp $(TOP_ECO2_RESULTS)/5_route_pre_eco.sdc $(TOP_ECO2_RESULTS)/5_route.sdc; \
+	else \
+	    rm -f $@; \
+	    for attempt in 1 2 3 4; do \
+	        if ECO_ACCESS_PINS=$(TOP_ECO2_PINS) $(TOP_ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_route.tcl \
+	               RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt; then break; fi; \
+	        pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	               $(TOP_ECO2)/logs/5_5_eco_route_$$attempt.log | tail -n 1); \
+	        if [ -z "$$pin" ]; then echo "eco route: attempt $$attempt failed without DRT-1231"; exit 1; fi; \
+	        echo "$$pin" >> $(TOP_ECO2_PINS); \
+	    done; \
+	fi
+	test -s $@
+
+# ----------------------------------------------------------------------------
 # Final database, GDS and reports
 # ----------------------------------------------------------------------------
 # The stock final step extracts once and writes 6_final.spef, which the
 # report reads for each corner. The GDS takes the partition's own GDS as the
 # cell of its four instances. Both come from the ECO's folder.
-TOP_FINAL := $(TOP_ECO_RESULTS)
+TOP_FINAL      := $(TOP_ECO_RESULTS)
+TOP_FINAL_ORFS  = $(TOP_ECO_ORFS)
 
 .PHONY: top-final
 top-final: $(TOP_SIGNOFF)/final.odb $(TOP_SIGNOFF)/final.gds $(TOP_SIGNOFF)/synth.v \
@@ -239,12 +301,12 @@ top-final: $(TOP_SIGNOFF)/final.odb $(TOP_SIGNOFF)/final.gds $(TOP_SIGNOFF)/synt
            $(TOP_BUILD)/ruyigi_ilv_route.png $(TOP_BUILD)/ruyigi_ilv_congestion.png
 
 $(TOP_FINAL)/6_final.odb: $(TOP_FINAL)/5_route.odb $(TOP_STAMPS)/final
-	QT_QPA_PLATFORM=offscreen $(TOP_ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	QT_QPA_PLATFORM=offscreen $(TOP_FINAL_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	test -s $(TOP_FINAL)/6_final.spef
 
 # Streamed from the results folder, where the layer map's LEF paths point.
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(TOP_PART_GDS)
-	$(TOP_ECO_ORFS) do-gds
+	$(TOP_FINAL_ORFS) do-gds
 	test -s $@
 
 $(TOP_SIGNOFF)/final.odb: $(TOP_FINAL)/6_final.odb

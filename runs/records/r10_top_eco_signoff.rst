@@ -81,3 +81,14 @@ Own checks on this run
 
 A second ECO round that reroutes only the nets it changes follows (R11).
 The worst paths of every mode and corner are in ``r10_top_paths.txt``.
+
+Pictures
+========
+
+- ``runs/pictures/ruyigi_ilv_route.png``: R10's routed top (the flow's
+  image of ``6_final.odb``, scaled to 720 pixels wide).
+- ``runs/pictures/ruyigi_ilv_congestion_r08.png`` and
+  ``ruyigi_ilv_congestion_foot_r08.png``: global-route congestion of the
+  route stage that R10 starts from (R08's guides), the whole die and the
+  spine's foot between the south partitions; the foot's bottom rows, where
+  the south-edge ports enter, are the most crowded.
