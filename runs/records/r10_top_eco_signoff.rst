@@ -80,6 +80,11 @@ Own checks on this run
 - slvt: block 15.68%.
 
 A second ECO round that reroutes only the nets it changes follows (R11).
+
+After R11 the final stage was pointed back at this ECO and rebuilt, and the
+whole sign-off run (``signoff run signoff/ruyigi_ilv.toml -j 8``, without
+``--record``) gave the same figures and SIGNOFF OPEN with 30 checks passed:
+``record`` now compares the figures with ``runs/signoff.csv`` and passes.
 The worst paths of every mode and corner are in ``r10_top_paths.txt``.
 
 Pictures
@@ -92,3 +97,8 @@ Pictures
   route stage that R10 starts from (R08's guides), the whole die and the
   spine's foot between the south partitions; the foot's bottom rows, where
   the south-edge ports enter, are the most crowded.
+- ``runs/pictures/ruyigi_ilv_ir_VDD.png`` and ``ruyigi_ilv_ir_VSS.png``:
+  the sign-off's static drop of R10 (a whole run of the committed state,
+  repeated after this record was first written), drawn by
+  ``scripts/pictures/ir_map.py`` at 1 um pixels: worst 15.25 mV (2.18%) on
+  VDD and 16.10 mV (2.30%) on VSS, at the partitions' supply pins.
