@@ -81,7 +81,7 @@ $(PART_STAMPS)/synth: FORCE
 	@$(STAMP) $@ $(PART_RTL) $(PART_CONFIG) $(PART_SETTINGS)
 
 $(PART_STAMPS)/floorplan: FORCE
-	@$(STAMP) $@ $(PART_CONFIG) $(PART_SDC) flow/ilv_part/floorplan.tcl flow/ilv_part/pdn.tcl \
+	@$(STAMP) $@ $(PART_CONFIG) sdc/ilv_part.func.sdc flow/ilv_part/floorplan.tcl flow/ilv_part/pdn.tcl \
 	    flow/ilv_part/scan_swap.tcl flow/common/scan.tcl $(PART_SETTINGS)
 
 $(PART_STAMPS)/place: FORCE
@@ -106,7 +106,7 @@ $(PART_STAMPS)/report: FORCE
 	    flow/common/report_final.tcl flow/common/clock_report.tcl flow/common/save_image.tcl $(PART_SETTINGS)
 
 $(PART_STAMPS)/views: FORCE
-	@$(STAMP) $@ $(PART_SDC) flow/common/write_views.tcl $(PART_SETTINGS)
+	@$(STAMP) $@ sdc/ilv_part.func.sdc flow/common/write_views.tcl $(PART_SETTINGS)
 
 $(PART_STAMPS)/check: FORCE
 	@$(STAMP) $@ $(PART_CONFIG) $(PART_SDC) flow/common/check_gpl.tcl scripts/check_floorplan.tcl \
@@ -328,24 +328,12 @@ check-floorplan: $(CHECK_ODB) $(PART_STAMPS)/check
 # ----------------------------------------------------------------------------
 # Hand-off views of both levels
 # ----------------------------------------------------------------------------
-HANDOFF := $(BUILD)/views
-
+# The package in build/views, its list and the figures of the integration
+# notes (rules at the end of flow/ruyigi_ilv/rules.mk), checked as the chip
+# reads it. It takes the databases that the last sign-off run of each level
+# read and builds none of them, so it follows make signoff.
 .PHONY: views
-views: part-final part-views top-final top-views
-	mkdir -p $(HANDOFF)
-	cp $(PART_SIGNOFF)/final.gds $(HANDOFF)/ilv_part.gds
-	cp $(TOP_SIGNOFF)/final.gds $(HANDOFF)/ruyigi_ilv.gds
-	cp $(PART_VIEWS)/ilv_part.lef $(PART_VIEWS)/ilv_part_slow.lib $(PART_VIEWS)/ilv_part_fast.lib \
-	    $(PART_VIEWS)/ilv_part_typical.lib $(HANDOFF)/
-	cp $(TOP_BUILD)/views/ruyigi_ilv.lef $(TOP_BUILD)/views/ruyigi_ilv_slow.lib \
-	    $(TOP_BUILD)/views/ruyigi_ilv_fast.lib $(HANDOFF)/
-	cp $(PART_RESULTS)/6_final.v $(HANDOFF)/ilv_part.v
-	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/ruyigi_ilv.v
-	cp $(PART_RESULTS)/6_final.spef $(HANDOFF)/ilv_part.spef
-	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/ruyigi_ilv.spef
-	cp sdc/ilv_part.func.sdc sdc/ilv_part.shift.sdc sdc/ruyigi_ilv.func.sdc sdc/ruyigi_ilv.shift.sdc \
-	    $(HANDOFF)/
-	ls -l $(HANDOFF)
+views: views-package
 
 # ----------------------------------------------------------------------------
 # Cleaning

@@ -10,7 +10,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding below was shown
 with a failing case. A second review of the plan added findings R-1 to R-3.
 Bench runs are named by their plusargs (``+test=NAME``), and ``top`` and
-``partition`` name the bench.
+``partition`` name the bench. Figures in the status column come from the
+latest runs, R05 for the partition and R10 for the top, and each names its
+run. The release run replaces every figure marked "until release".
 
 1 Serious findings
 ==================
@@ -35,7 +37,8 @@ covers each.
        looks up the 16 class scales in parallel.
      - top ``workload`` (``FIGURE llr_per_cycle`` of 128), top ``headers``
        (differing headers checked frame by frame)
-     - covered
+     - covered: 128 LLRs per cycle and a frame latency of 15 cycles in the
+       top bench of sign-off run R10 (until release)
    * - DR-2
      - A 32-bit configuration bus left partition 3 scaling up to 15 beats of
        the next frame with old classes after a full lane-map write.
@@ -62,21 +65,24 @@ covers each.
        grid, so the first cut is 181.44 um.
      - Grid and pin-order check of the four placements
      - covered: own check ``floorplan_top``, seen to fail on an origin half a
-       pitch off and on two swapped pins
+       pitch off and on two swapped pins, passes on the final data of R05
+       and R10 (until release)
    * - DR-6
      - The first outline met 53% only before hold buffers and the clock tree.
      - Sized from the routed estimate, derived again from the first routed
        partition.
      - Utilization check on the routed partition
-     - covered: 52.86% routed (run R05), outline derived again at freeze
+     - covered: 52.86% routed (R05, until release), outline derived again
+       at freeze
    * - DR-7
      - Insertion budgets came to 604 ps with the port's driving cell and the
        late derate.
      - 235 ps for the top and 285 ps for the partition, derated SS figures
        from the clock port, 572 ps in all.
      - Insertion and skew check across both levels at every corner
-     - open: on the routed R06 data, insertion 508.6 ps at SS (within 572
-       and 600 ps) and skew 108.4 ps at SS against 100 ps
+     - covered: own check ``insertion`` on the final data of R05 and R10
+       gives 501.8 ps at SS and 342.2 ps at FF against 600 ps, and a skew of
+       94.0 ps at SS and 84.2 ps at FF against 100 ps (until release)
 
 2 Lesser findings
 =================
@@ -149,12 +155,15 @@ The findings of the second review are listed below.
        registers at that arrival, and the integration notes give its measured
        value per corner.
      - sign-off ``sdc`` and ``timing`` checks of the port budgets
-     - fixed in the specification, figures open
+     - fixed: the integration notes list the mean arrival of each level at
+       SS, TT and FF, written by ``make views`` from the sign-off runs (R05
+       and R10 until release)
    * - R-3
      - The top's drop run had no current for the four partitions.
      - The top's run loads each partition with its own run's power, and the
        summed-drop check adds both levels.
      - Summed drop check across both levels
-     - open: on the R06 data the sums are 2.57% (VDD) and 2.75% (VSS)
-       against 3%, but the top's share at the partitions, 2.17% and 2.30%,
-       is over the 1.5% of DR-9
+     - open: own check ``ir_sum`` on the final data of R05 and R10 gives sums
+       of 2.571% (VDD) and 2.747% (VSS) against 3%, but the top's share at
+       the partitions, 2.167% and 2.299%, is over the 1.5% of DR-9 (until
+       release)

@@ -34,11 +34,27 @@ resume straight after it.
 
 The port budgets of the interface specification count from the mean arrival
 of ``clk`` at the block's registers. The demapper's launching registers and
-the decoders' capturing registers must be clocked at that arrival, within the
-chip's skew. The clock tree inside the block is built to the insertion budgets
-of the design specification (572 ps at SS, against a limit of 600 ps). The
-measured mean arrival at each corner is given in the table of runs once the
-clock trees are built.
+the decoders' capturing registers must be clocked at that arrival, within
+30 ps, at every corner. The clock tree inside the block is built to the
+insertion budgets of the design specification (572 ps at SS, against a limit
+of 600 ps).
+
+The mean arrival of each level at each corner is listed below, from the whole
+sign-off run named in each row. The block's figure counts the top's own
+registers, which are balanced to the partitions' leaves. The partition's
+figure counts from its own ``clk`` pin.
+
+.. include:: sheets/clock_arrival.rst
+
+The late arrival at each partition's ``clk`` pin, from the block's ``clk``
+port with its driving cell and the 5% late derate, is listed below. It comes
+from the flow's final timing report of the same top database.
+
+.. include:: sheets/clock_pins.rst
+
+Both tables are written by ``make views`` from the sign-off reports and are
+not typed by hand. They show runs R05 (partition) and R10 (top) until the
+release run writes them again.
 
 3 Test
 ======
@@ -48,30 +64,90 @@ the partitions (partition P holds chains 4P to 4P+3) and chains 16 to 19 in
 the spine. The flip-flops are ``SDFH`` cells, whose only output is inverted,
 so a chain inverts the data shifted through it on every flip-flop. In shift
 mode the clock runs at 10 ns, ``scan_en`` is held high and every clock gate is
-open. The lengths of the chains are listed with the hand-off views.
+open. The chain lengths on the final netlists of run R10 (the project's own
+check ``scan``) are listed below.
+
+============  ===============  =======================
+Chains        Level            Flip-flops per chain
+============  ===============  =======================
+0 to 15       partitions       908
+16 to 19      spine            896
+============  ===============  =======================
 
 4 Hand-off views
 ================
 
-``make views`` writes the following views of both levels into
-``build/views/``.
+4.1 Package
+-----------
 
-=============  ==========================================================
-View           Content
-=============  ==========================================================
-GDS            ``ilv_part.gds``, ``ruyigi_ilv.gds``
-LEF            abstracts of the partition and of the block
-Liberty        timing models, one a corner: partition slow, typical and
-               fast, block slow and fast
-Netlist        final Verilog netlists of both levels
-SPEF           extracted parasitics of both levels
-SDC            constraints by mode (``func``, ``shift``)
-=============  ==========================================================
+``make views`` writes the package into ``build/views/``. It takes every file
+from the final database that each level's sign-off configuration names, or
+from that level's last whole sign-off run, and rebuilds nothing, so it runs
+after the release run. The views of each level are listed below by kind,
+where LEVEL stands for ``ilv_part`` or ``ruyigi_ilv``.
+
+=========  =======================  ==========================================
+View       Files                    Source
+=========  =======================  ==========================================
+GDS        ``LEVEL.gds``            the GDS that sign-off's DRC and LVS read.
+                                    The block's GDS contains the partition's
+                                    layout as the cell ``ilv_part``, placed
+                                    four times.
+LEF        ``LEVEL.lef``            abstract written from the final database
+Liberty    ``LEVEL_slow.lib``,      timing model of each corner, each written
+           ``LEVEL_typical.lib``,   in a session of its own from the final
+           ``LEVEL_fast.lib``       database and the flow's extraction, with
+                                    constraints without drivers
+Netlist    ``LEVEL.v``              sign-off's export of the final database
+SPEF       ``LEVEL_slow.spef``,     sign-off's extraction of each corner (SS,
+           ``LEVEL_typical.spef``,  TT, FF)
+           ``LEVEL_fast.spef``
+SDC        ``LEVEL.func.sdc``,      the level's constraints of each mode, with
+           ``LEVEL.shift.sdc``      the register nearest the mean clock
+                                    arrival written in
+List       ``manifest.csv``         size, SHA-256, run and commit of every
+                                    file
+=========  =======================  ==========================================
+
+The corners are SS (slow, 0.63 V, 100 C), TT (typical) and FF (fast). The
+ASAP7 extraction rules have a single corner, so the three SPEF files of a
+level are equal. The partition's SRAMs have a typical view only, so every
+timing figure through them is an estimate, covered by their 10% derate.
+
+The files of the package are listed below with the run and the commit that
+made each of them. The table is written by ``make views`` from the package
+itself. The release run names its runs, as in ``make views
+VIEWS_PART_RUN=R05 VIEWS_TOP_RUN=R10``, and the commit defaults to the
+checkout's, marked ``+changes`` when the checkout holds uncommitted changes.
+The rows below show runs R05 and R10 and will be replaced by the release run.
+
+.. include:: sheets/views.rst
+
+``make views`` ends with ``make check-package``, which reads the package as
+the chip does. It fails when a file is missing or empty, when the list does
+not match the files, when the pins of a LEF or a Liberty model differ from
+the ports of the level's netlist, when the block's GDS has another top cell
+or does not place ``ilv_part`` exactly four times (two mirrored, two
+upright), when a GDS or a partition view is not the file that sign-off read,
+or when a constraint file still needs the sign-off helper or comes from a
+mode file that sign-off did not read. It was seen to fail on a copy of the
+package whose block LEF lacks the pin ``dec3_llr[5]``
+(``tests/faults/package_lef_pin_dropped.py``).
+
+Read in OpenSTA with the netlist and the slow SPEF of the package, the
+``func`` constraint files of R05 and R10 give the worst setup slack of the
+sign-off runs at SS, +2.1 ps for the partition and -31.6 ps for the top.
+
+4.2 Sheets
+----------
 
 The decoder teams' order sheet and the pin order sheets are generated from
 the frozen design by ``make sheets`` and kept in ``doc/sheets/``, as listed
 below. The order sheet is checked against the reference model as it is
-written, and the pin sheets are read from the top's final database.
+written. The pin sheets are read from the top's final database and give the
+direction, layer and centre of every pin. ``make sheets`` compares each pin
+with the block's LEF from ``make views`` and writes no sheet when they
+differ.
 
 =======================  =====================================================
 File                     Content

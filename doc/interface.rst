@@ -301,7 +301,7 @@ st_data[0]      early start
 
 Each LLR x of lane l in lane group g, on a beat of phase p, belongs to class
 c = LANEMAP[g] bits for lane l and phase p. Its scale s is the frame's scale of
-class c, TABLE[noise index of class c]. The output is
+class c, TABLE[noise index of class c]. The output is::
 
     y = sat7( sign(x) * floor((|x| * s + 128) / 256) )
 
@@ -421,6 +421,9 @@ nothing.
 8 Timing at the ports
 =====================
 
+8.1 Block
+---------
+
 Input and output delays count from the mean arrival of ``clk`` at the block's
 registers. A neighbour meets them when its own port registers are clocked at
 that same arrival, within the skew of the chip's balanced clock. The budgets
@@ -434,6 +437,85 @@ st_*          output delay 500 ps     status consumer
 decP_*        output delay 410 ps     LDPC decoder P
 ============  ======================  ===========================
 
-The neighbours' clock latency must equal the block's mean register arrival,
-which is about 520 ps at SS in the plan, within 30 ps. The integration notes
-give the measured arrival of each corner.
+The neighbours' clock latency must equal the block's mean register arrival
+within 30 ps at every corner. The integration notes give the measured arrival
+of each corner (section 2).
+
+8.2 Partition
+-------------
+
+The partition is hardened once and placed four times, so one set of port
+budgets must hold in every placement. Its delays count from the mean arrival
+of ``clk`` at the partition's own registers, in the same way as the block's.
+The budgets of both modes are listed below, with the driving cell of each
+input and the load on each output. Times are at SS.
+
+================  =====  ===========  ===========  ====================
+Ports             Mode   Input delay  Output       Driver or load
+                         max / min    delay
+                                      max / min
+================  =====  ===========  ===========  ====================
+clk               both                             BUFx4_ASAP7_75t_R
+sp_*, rst_n       func   135 / 0 ps                BUFx2_ASAP7_75t_R
+scan_en, scan_in  func   450 / 0 ps                BUFx2_ASAP7_75t_R
+dec_*             func                460 / 0 ps   5 fF
+scan_out          func                530 / 0 ps   5 fF
+every other port  shift  2000 / 0 ps  2000 / 0 ps  BUFx2_ASAP7_75t_R,
+                                                   5 fF
+================  =====  ===========  ===========  ====================
+
+The budgets are derived as follows.
+
+- ``sp_*`` and ``rst_n`` are driven by the spine's relay registers, which
+  stand beside the partition's pins in every placement. The relay register
+  may be clocked up to 30 ps after the partition's mean arrival. Its
+  ``SDFHx2`` clock-to-output into 10 fF takes about 95 ps at SS with the 5%
+  derate, and the wire to the pin 10 ps, which gives 135 ps. The minimum is
+  zero, so the hold margin of every placement is carried inside the
+  partition and the spine needs no hold buffers on these paths.
+- ``scan_en`` and ``scan_in`` come from the block's ports at the spine foot
+  with the block's input budget of 330 ps, and run up to 250 um north in the
+  spine (120 ps), which gives 450 ps.
+- ``dec_*`` reach the decoder ports through the top's port buffer and the
+  5.2 um strip to the die edge, about 50 ps with the derate. Added to the
+  block's output budget of 410 ps, this gives 460 ps.
+- ``scan_out`` runs back through the spine to the block's ports, which gives
+  the block's 410 ps plus the 120 ps run, 530 ps.
+- In ``shift`` the scan tester takes 2 ns of the 10 ns period at every port.
+- The inputs are driven by ``BUFx2_ASAP7_75t_R`` and ``clk`` by
+  ``BUFx4_ASAP7_75t_R``, both RVT, and every output drives 5 fF. The
+  partition's timing models are written without these drivers, because the
+  model would otherwise count the clock port's driver into every arc.
+
+The budgets assume a clock insertion window in every placement. The spine's
+relay registers for a partition must be clocked within 30 ps of that
+partition's mean register arrival, which is the arrival at its ``clk`` pin
+plus its own mean insertion. The design specification gives the top 235 ps
+to each partition's ``clk`` pin and the partition 285 ps from there, at SS
+with the port's driving cell and the 5% late derate. The integration notes
+list the measured mean arrival of each level and the arrival at each
+partition's ``clk`` pin (section 2).
+
+8.3 Slack at the partition's ports in flat timing
+-------------------------------------------------
+
+The budgets are checked against flat timing of both levels with extracted
+parasitics, in which each placement sees its own wires. The worst slack at
+the ports of each placement is listed below for both modes, setup at SS and
+hold at FF. The figures are entered from the flat timing of the final run of
+both levels, and a cell that reads "open" has not been measured yet.
+
+.. Figures of the flat per-placement timing of the final run go in this table.
+
+=========  =====  =====================  =====================  =====
+Placement  Mode   Worst setup slack, SS  Worst hold slack, FF   Run
+=========  =====  =====================  =====================  =====
+u_part0    func   open                   open                   open
+u_part0    shift  open                   open                   open
+u_part1    func   open                   open                   open
+u_part1    shift  open                   open                   open
+u_part2    func   open                   open                   open
+u_part2    shift  open                   open                   open
+u_part3    func   open                   open                   open
+u_part3    shift  open                   open                   open
+=========  =====  =====================  =====================  =====

@@ -58,7 +58,8 @@ demapper ports.
 ======  =========  =========================================================
 Edge    Unit       Registered result
 ======  =========  =========================================================
-1       spn_in     demapper ports and ``rst_n``
+1       spn_in     demapper ports and ``rst_n``, noise indices decoded
+                   to one-hot, rotation of the beat
 2       spn_rot    rotated beat, 16 class scales on a ``dm_sof`` beat
 2       spn_cfg    status word on ``st_*``, lane-map transaction, FORMAT,
                    TABLE
@@ -68,6 +69,15 @@ Edge    Unit       Registered result
 6       pt_scl     32 four-bit LLRs
 7       pt_wr      SRAM write inputs (the SRAM writes at edge 8)
 ======  =========  =========================================================
+
+Two results of edge 1 are computed a cycle early, so that the rotator and
+the header lookup start from registers. Each class's six-bit noise index is
+stored as two one-hot halves of eight bits, and the beat's rotation (zero on
+a frame's first beat, else the count of its slot type) is registered from
+the next values of the frame-start flag, the slot type and the counters. The
+rotator holds one copy of that register for each of its 16 output slots, so
+that no select register drives more than the 48 selects of one slot at one
+level. Neither change moves a result to another edge.
 
 The input register of the far partition is loaded at edge 4, within the limit
 of 5 cycles. The read side of a frame starts at the SRAM edge after the write
@@ -171,11 +181,15 @@ Every flip-flop is a scan flip-flop (``SDFH*``, which has no asynchronous
 reset), and every clock gate has its test enable on ``scan_en``. Each
 partition has four chains and the spine four. Top chains 0 to 15 are
 partition P's chains 4P to 4P+3, and chains 16 to 19 are the spine's. No chain
-crosses a level. In ``shift`` the clock runs at 10 ns and ``scan_en`` is held
-at 1 by case analysis, which also opens every clock gate. In ``func`` it is
-held at 0, because it is static in functional operation and switches only at
-the shift clock. The flow still repairs hold on the scan paths, because its
-own constraints leave ``scan_en`` free and cut only its setup paths. Every clock gate is
+crosses a level. In ``shift`` the clock runs at 10 ns and ``scan_en`` is
+timed like any other input, because the tester switches it between shift
+and capture and its tree must settle within one shift cycle. Its budget is
+the tester's 2 ns at the block's port. The top's flow bounds the tree from
+that port to every SE pin and to the partitions' ``scan_en`` pins at 3 ns,
+so a partition's shift budget for ``scan_en`` is 5.5 ns. In ``func``
+``scan_en`` is held at 0, because it is static in functional operation. The
+flow repairs hold on the scan paths, because its own constraints leave
+``scan_en`` free and bound it by that delay instead of the clock. Every clock gate is
 enabled while its reset is low, so gated registers see the synchronous reset.
 
 7 Floorplan
@@ -327,11 +341,16 @@ the estimate.
 =============
 
 The RTL is frozen at the state in which the routed runs of both levels were
-made (runs R05 and later). ``CT_DEPTH`` is fixed at 8. None of these runs
-called for a change of the RTL: the partition signs off on it, and the
-misses of the top level are matters of placement, routing and constraints.
-A later change of the RTL is made as an ECO, with the frozen RTL left as it
-is.
+made (runs R05 and later). ``CT_DEPTH`` is fixed at 8. The partition's RTL
+has not changed since. The spine's RTL changed once after freeze, for timing
+alone, with the cycle behaviour unchanged (section 2). The routed top's
+worst setup paths ran from the frame-start register through the rotation
+select into the rotator (R10, -31.6 ps at SS, ``u_in/in_sof`` to
+``u_rot/rot_llr[394]`` through a BUFx24 with 120 loads and a BUFx10 with 41)
+and from the noise index registers through the header lookup (R09, -67.3 ps
+at SS before its ECO, ``u_in/beat_noise[76]`` to ``u_rot/rot_scale[97]``).
+Post-route buffering cannot shorten such a broadcast, so the rotation and the
+one-hot noise indices are now registered at edge 1.
 
 From the frozen design, ``make sheets`` generates the decoder teams' order
 sheet and the pin order sheets into ``doc/sheets/``. The die outline derived

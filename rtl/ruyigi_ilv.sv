@@ -43,12 +43,14 @@ module ruyigi_ilv (
 
   logic               rst1_n;
   logic [767:0]       beat_llr;
-  logic [95:0]        beat_noise;
+  logic [15:0][7:0]   beat_index_high;
+  logic [15:0][7:0]   beat_index_low;
   logic               beat_config;
   logic               beat_accept;
   logic               beat_sof;
   logic               beat_phase;
   logic [3:0]         beat_rotation;
+  logic [3:0]         rotation_next;
   logic               frame_open;
   logic               fault_early;
   logic               fault_outside;
@@ -84,12 +86,14 @@ module ruyigi_ilv (
     .format_write  (format_write),
     .rst1_n        (rst1_n),
     .beat_llr      (beat_llr),
-    .beat_noise    (beat_noise),
+    .beat_index_high (beat_index_high),
+    .beat_index_low  (beat_index_low),
     .beat_config   (beat_config),
     .beat_accept   (beat_accept),
     .beat_sof      (beat_sof),
     .beat_phase    (beat_phase),
     .beat_rotation (beat_rotation),
+    .rotation_next (rotation_next),
     .frame_open    (frame_open),
     .fault_early   (fault_early),
     .fault_outside (fault_outside),
@@ -127,8 +131,10 @@ module ruyigi_ilv (
     .beat_sof      (beat_sof),
     .beat_phase    (beat_phase),
     .beat_rotation (beat_rotation),
+    .rotation_next (rotation_next),
     .beat_llr      (beat_llr),
-    .beat_noise    (beat_noise),
+    .beat_index_high (beat_index_high),
+    .beat_index_low  (beat_index_low),
     .scale_table   (scale_table),
     .rst2_n        (rst2_n),
     .rot_valid     (rot_valid),

@@ -19,12 +19,14 @@ module spn_in (
 
   output logic         rst1_n,
   output logic [767:0] beat_llr,
-  output logic [95:0]  beat_noise,
+  output logic [15:0][7:0] beat_index_high,
+  output logic [15:0][7:0] beat_index_low,
   output logic         beat_config,
   output logic         beat_accept,
   output logic         beat_sof,
   output logic         beat_phase,
   output logic [3:0]   beat_rotation,
+  output logic [3:0]   rotation_next,
   output logic         frame_open,
   output logic         fault_early,
   output logic         fault_outside,
@@ -74,6 +76,18 @@ module spn_in (
   end
 
   // frame header
+  // Each class's noise index is held decoded, as one-hot high and low
+  // halves, so that the header lookup behind it starts from registers.
+  logic [15:0][7:0] noise_high;
+  logic [15:0][7:0] noise_low;
+
+  for (genvar class_index = 0; class_index < 16; class_index++) begin : g_noise_decode
+    for (genvar value = 0; value < 8; value++) begin : g_value
+      assign noise_high[class_index][value] = dm_noise[6*class_index+3 +: 3] == 3'(value);
+      assign noise_low[class_index][value]  = dm_noise[6*class_index +: 3] == 3'(value);
+    end
+  end
+
   ilv_clkgate u_gate_noise (
     .clk     (clk),
     .enable  (dm_valid & ~dm_cfg & dm_sof),
@@ -83,7 +97,8 @@ module spn_in (
   );
 
   always_ff @(posedge noise_clk) begin
-    beat_noise <= dm_noise;
+    beat_index_high <= noise_high;
+    beat_index_low  <= noise_low;
   end
 
   // ==========================================================================
@@ -124,24 +139,47 @@ module spn_in (
   // Rotation counters
   // ==========================================================================
 
+  // beat_rotation is a register: rotation_next is the value that the former
+  // decode (zero on a frame's first beat, else the count of the beat's slot
+  // type) takes one cycle later, computed from the next values of in_sof,
+  // beat_phase and the counters. The rotator keeps copies of it, so that its
+  // multiplexer selects come straight from registers.
   logic [3:0] count_16qam;
   logic [3:0] count_64qam;
+  logic [3:0] count_16qam_next;
+  logic [3:0] count_64qam_next;
+  logic       sof_next;
+  logic       phase_next;
 
-  assign beat_rotation = in_sof ? 4'd0 : (beat_phase ? count_64qam : count_16qam);
-
-  always_ff @(posedge clk) begin
+  always_comb begin
+    count_16qam_next = count_16qam;
+    count_64qam_next = count_64qam;
     if (!rst1_n) begin
-      count_16qam <= 4'd0;
-      count_64qam <= 4'd0;
+      count_16qam_next = 4'd0;
+      count_64qam_next = 4'd0;
     end else if (beat_accept) begin
       if (beat_phase) begin
-        count_64qam <= beat_rotation + 4'd1;
-        count_16qam <= in_sof ? 4'd0 : count_16qam;
+        count_64qam_next = beat_rotation + 4'd1;
+        count_16qam_next = in_sof ? 4'd0 : count_16qam;
       end else begin
-        count_16qam <= beat_rotation + 4'd1;
-        count_64qam <= in_sof ? 4'd0 : count_64qam;
+        count_16qam_next = beat_rotation + 4'd1;
+        count_64qam_next = in_sof ? 4'd0 : count_64qam;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    count_16qam <= count_16qam_next;
+    count_64qam <= count_64qam_next;
+  end
+
+  // the values that in_sof and beat_phase take at the next edge
+  assign sof_next      = rst_n & dm_sof;
+  assign phase_next    = rst_n & dm_phase;
+  assign rotation_next = sof_next ? 4'd0 : (phase_next ? count_64qam_next : count_16qam_next);
+
+  always_ff @(posedge clk) begin
+    beat_rotation <= rotation_next;
   end
 
   // ==========================================================================

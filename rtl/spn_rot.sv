@@ -11,8 +11,10 @@ module spn_rot (
   input  logic              beat_sof,
   input  logic              beat_phase,
   input  logic [3:0]        beat_rotation,
+  input  logic [3:0]        rotation_next,
   input  logic [767:0]      beat_llr,
-  input  logic [95:0]       beat_noise,
+  input  logic [15:0][7:0]  beat_index_high,
+  input  logic [15:0][7:0]  beat_index_low,
   input  logic [511:0]      scale_table,
 
   output logic              rst2_n,
@@ -29,40 +31,53 @@ module spn_rot (
   // ==========================================================================
 
   // Level j turns the beat by 2^j lane groups of 48 bits when rotation bit j
-  // is set, so output slot k takes group (k + rotation) mod 16.
+  // is set, so output slot k takes group (k + rotation) mod 16. Each output
+  // slot has its own copy of the rotation register (beat_rotation's value),
+  // so that a select register drives the 48 multiplexers of one slot at one
+  // level and is placed beside them; keep stops synthesis from merging the
+  // copies.
+  logic [15:0][3:0]  slot_rotation;
   logic [4:0][767:0] stage;
+
+  for (genvar slot = 0; slot < 16; slot++) begin : g_slot_rotation
+    logic [3:0] copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy <= rotation_next;
+    end
+
+    assign slot_rotation[slot] = copy;
+  end
 
   assign stage[0] = beat_llr;
 
   for (genvar level = 0; level < 4; level++) begin : g_level
-    localparam int SHIFT = 48 << level;
+    for (genvar slot = 0; slot < 16; slot++) begin : g_slot
+      localparam int SOURCE = (slot + (1 << level)) % 16;
 
-    assign stage[level+1] = beat_rotation[level]
-                          ? {stage[level][SHIFT-1:0], stage[level][767:SHIFT]}
-                          : stage[level];
+      assign stage[level+1][48*slot +: 48] = slot_rotation[slot][level]
+                                           ? stage[level][48*SOURCE +: 48]
+                                           : stage[level][48*slot +: 48];
+    end
   end
 
   // ==========================================================================
   // Header lookup
   // ==========================================================================
 
-  // Each noise index is decoded to one-hot and picks its entry through an
-  // AND-OR tree, which is shallower and about half the cells of a mux tree.
+  // Each noise index arrives decoded to one-hot (spn_in registers it so) and
+  // picks its entry through an AND-OR tree, which is shallower and about half
+  // the cells of a mux tree.
   logic [15:0][7:0] class_scale;
 
   for (genvar class_index = 0; class_index < 16; class_index++) begin : g_class
-    logic [7:0]  index_high;
-    logic [7:0]  index_low;
     logic [63:0] entry_select;
     logic [7:0]  scale;
 
-    for (genvar value = 0; value < 8; value++) begin : g_decode
-      assign index_high[value] = beat_noise[6*class_index+3 +: 3] == 3'(value);
-      assign index_low[value]  = beat_noise[6*class_index +: 3] == 3'(value);
-    end
-
     for (genvar entry = 0; entry < 64; entry++) begin : g_select
-      assign entry_select[entry] = index_high[entry/8] & index_low[entry%8];
+      assign entry_select[entry] = beat_index_high[class_index][entry/8]
+                                 & beat_index_low[class_index][entry%8];
     end
 
     always_comb begin

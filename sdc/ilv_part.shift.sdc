@@ -23,8 +23,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift selects SI at every scan flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en has no case analysis here. The tester switches it between shift and
+# capture, so its tree to every SE pin must settle within one shift cycle,
+# and the functional D paths are timed at the shift period as well.
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads
@@ -43,6 +44,10 @@ set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0    $inputs
+
+# scan_en reaches the partition after the tester's 2,000 ps and the top's
+# tree, which the top's flow bounds at 3,330 ps from its port.
+set_input_delay {*}$outside -max 5500 [get_ports scan_en]
 
 set outputs [all_outputs]
 set_output_delay {*}$outside -max 2000 $outputs

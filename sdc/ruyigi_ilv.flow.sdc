@@ -18,6 +18,9 @@ source $::env(TOP_FUNC_SDC)
 # only shift mode uses and which the functional mode's case analysis removes.
 unset_case_analysis [get_ports scan_en]
 
-# scan_en is constant in functional operation and is timed against the 10 ns
-# clock in shift mode, so its setup against 914 ps is false. Hold stays timed.
-set_false_path -setup -from [get_ports scan_en]
+# scan_en switches only between shift and capture, so it is bound by a
+# delay and not by the 914 ps clock. The bound gives its tree 3,000 ps past
+# the functional file's 330 ps input delay, which the partitions' shift
+# budget for their scan_en pins counts on. On R10 the tree had grown into a
+# chain of 30 buffers and 2,700 ps without any bound. Hold stays timed.
+set_max_delay 3330 -from [get_ports scan_en]

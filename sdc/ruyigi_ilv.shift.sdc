@@ -13,9 +13,10 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift holds scan_en high for the whole mode, which selects the scan path of
-# every flip-flop and opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en has no case analysis here. The tester switches it between shift and
+# capture, so its tree to the SE pins of the spine's flip-flops and clock
+# gates and to the partitions' scan_en pins must settle within one shift
+# cycle. The functional D paths are timed at the shift period as well.
 
 # ----------------------------------------------------------------------------
 # Derates

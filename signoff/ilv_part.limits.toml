@@ -25,3 +25,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                       # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"                # outline 105.408 x 181.44 um at 53% utilization
+max = 19126

@@ -43,6 +43,12 @@ output_ns = [0.0, 0.530]
 load_ff   = 5.0
 
 [[timing.port]]
+name     = ["scan_en"]
+modes    = ["shift"]
+input_ns = [0.0, 5.5]                  # scan tester's 2 ns and the top's tree
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]                 # scan tester, 20% of the shift period

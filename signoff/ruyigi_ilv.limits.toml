@@ -69,3 +69,7 @@ min = 128
 [[goal]]
 figure = "bench_frame_latency_cycles"  # FIGURE frame_latency_cycles, workload run
 max = 48
+
+[[goal]]
+figure = "die_area_um2"                # outline 271.296 x 388.8 um
+max = 105480

@@ -17,7 +17,10 @@ export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                                 -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
-export SETUP_SLACK_MARGIN     = 10
+# Setup keeps 30 ps after the tree and global routing, which the detailed
+# route's detours in the foot take back in part (R08: +28.2 ps at global
+# route, -67.3 ps routed).
+export SETUP_SLACK_MARGIN     = 30
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
@@ -42,8 +45,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # finer grid, clears the rest. Timing repair follows in route.tcl.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose \
                                  -critical_nets_percentage 0 -allow_congestion
-export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/route.tcl
+
+# Hold slack that the partitions' inputs keep at the fast corner, for what
+# flat timing loses against the partition's view: at most 15.1 ps at any
+# input of the four placements (R10), and 3 ps for a route's change.
+export PART_INPUT_HOLD_PS      = 18
 
 # ----------------------------------------------------------------------------
 # Detailed route and finishing

@@ -8,12 +8,13 @@
 #     do not fit at the clk port and at a partition's clock pin;
 #   - clock-pin slew at the typical corner, by upsizing leaf drivers, ahead
 #     of the timing repairs, since it moves the clock's arrivals;
-#   - slew and capacitance, setup and hold, with small margins.
-#   - hold at the partitions' inputs with 20 ps more margin, for the gap
-#     between flat timing and the partition's fast view.
+#   - slew and capacitance, setup and hold;
+#   - hold at the partitions' inputs with the margin that flat timing asks
+#     for (partition_hold.tcl).
 # A database with nothing to repair passes on unchanged. Cells that the
 # repairs leave alone keep their place, and every signal net is routed again
-# from the global router's guides.
+# from the global router's guides. The new route is extracted and checked
+# again, and the stage fails if it ends with a miss.
 #
 # Environment: ECO_PRE_ODB and ECO_PRE_SDC (in RESULTS_DIR), ECO_DRC (the
 # routed database's rule report), ECO_PART_TYPICAL_LIB, ECO_REPORT.
@@ -27,6 +28,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_PRE_ODB) $::env(ECO_PRE_SDC)
 source [file join [file dirname [info script]] clock_levels.tcl]
 source [file join [file dirname [info script]] fastroute.tcl]
+source [file join [file dirname [info script]] partition_hold.tcl]
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -230,66 +232,19 @@ foreach corner {slow fast typical} {
 }
 state reloaded
 
-# The stage after global routing repaired with 20% of slew margin and 10 ps
-# of timing margin. Here the parasitics are extracted, as the sign-off's
-# are, so the margins are only what keeps a repair from ending on the
-# limit. Wider ones would also change cells that meet their limits, and
-# past a few hundred changed cells the whole top is routed again.
-repair_design -slew_margin 5 -cap_margin 5 -verbose
+# Every signal net is routed again below, and the routes of R10's whole
+# reroute moved enough to put 31 pins over the slew limit that the repair
+# with 5% of margin had cleared. A fifth of slew and capacitance margin
+# covers that; setup and hold keep the small margins that stop a repair
+# from ending on the limit.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
 
 set hold_buffers [get_lib_cells {*/HB*xp67_ASAP7_75t_R */BUFx2_ASAP7_75t_R}]
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 3 -verbose
-
-# Hold at the partitions' inputs. Flat timing across both levels read the
-# relay-to-partition hold 17.5 ps worse than this analysis through the
-# partition's fast view (R06: -20.1 against -2.6 ps), since the view assumes
-# the sharp clock edge that the partition saw alone. Clock uncertainty set on
-# the partitions' clock pins does not reach the view's hold checks in this
-# analysis (R08's route stage: the same worst hold with and without 28 ps),
-# so each partition input whose hold slack at the fast corner is under
-# 21 ps (the gap and the 3 ps margin) gets delay cells in front
-# of it, as long as its setup slack at the slow corner keeps 30 ps.
-set part_hold_target 21.0
-set part_setup_floor 30.0
-set part_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set part_inputs {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "ilv_part"} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        lappend part_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-}
-set part_added 0
-set part_short {}
-foreach name $part_inputs {
-    for {set round 0} {$round < 3} {incr round} {
-        set pin [get_pins $name]
-        set hold [get_property $pin slack_min]
-        if {![string is double -strict $hold] || $hold >= $part_hold_target} break
-        set setup [get_property $pin slack_max]
-        set need [expr {$part_hold_target - $hold}]
-        # The smallest delay cell that covers the need, else the largest
-        set cell [lindex $part_hold_cells end]
-        foreach {candidate delay} {HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 28} {
-            if {$delay >= $need} { set cell $candidate; break }
-        }
-        if {[string is double -strict $setup] && $setup - 3.0 * $need < $part_setup_floor} {
-            lappend part_short [format "%s (hold %.1f ps, setup %.1f ps)" $name $hold $setup]
-            break
-        }
-        # Named here: without a name the command stops in this build.
-        insert_buffer -load_pins [list $pin] -buffer_cell $cell \
-            -buffer_name part_hold_$part_added -net_name part_hold_net_$part_added
-        incr part_added
-    }
-}
-note "partition inputs: [llength $part_inputs] pins, $part_added delay cells added for a hold slack of $part_hold_target ps at the fast corner"
-foreach entry $part_short {
-    note "partition input left short of the target, setup would fall under $part_setup_floor ps: $entry"
-}
+set part_added [partition_input_hold [expr {$::env(PART_INPUT_HOLD_PS) + 3.0}] 30.0 part_hold]
+note "partition inputs: $part_added delay cells added"
 set_dont_use $hold_buffers
 
 # ============================================================================
@@ -378,7 +333,40 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_routed.sdc
+
+# ============================================================================
+# Check of the new route
+# ============================================================================
+# The new route is extracted in a session of its own, as before the repairs,
+# and the stage fails on any setup, hold, slew or capacitance miss and on
+# the router's own misses, so that a reroute that adds misses never passes
+# on to the final stage.
+extract $::env(RESULTS_DIR)/5_4_eco_routed.odb after
+state after
+set after_misses {}
+foreach corner {slow fast typical} {
+    set setup [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12}]
+    set hold  [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12}]
+    if {$setup < 0.0} { lappend after_misses [format "setup %.1f ps at %s" $setup $corner] }
+    if {$hold < 0.0}  { lappend after_misses [format "hold %.1f ps at %s" $hold $corner] }
+}
+set slew_count [sta::max_slew_violation_count]
+set cap_count  [sta::max_capacitance_violation_count]
+if {$slew_count} { lappend after_misses "$slew_count slew violations" }
+if {$cap_count}  { lappend after_misses "$cap_count capacitance violations" }
+set router_count 0
+set file [open $::env(REPORTS_DIR)/5_route_drc.rpt r]
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*violation type:} $line]} { incr router_count }
+}
+close $file
+if {$router_count} { lappend after_misses "$router_count router violations" }
 close $report
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+if {[llength $after_misses]} {
+    utl::error FLW 966 "The ECO's route ends with misses: [join $after_misses {, }] (5_4_eco_routed.odb)"
+}
+file copy -force $::env(RESULTS_DIR)/5_4_eco_routed.odb $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco_routed.sdc $::env(RESULTS_DIR)/5_route.sdc

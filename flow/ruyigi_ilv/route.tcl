@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] clock_levels.tcl]
+source [file join [file dirname [info script]] partition_hold.tcl]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -69,10 +70,11 @@ utl::info FLW 964 "clock tree: $moved leaf buffers moved to their flip-flops, [l
 # ============================================================================
 # Electrical repair
 # ============================================================================
-# A fifth of slew and capacitance margin, as in the partition: without it,
-# routing left 1,062 pins over the slew limit at SS in the rotator (R06), and
-# buffers added for them after detailed routing crowded the foot (R07).
-repair_design -verbose -slew_margin 20 -cap_margin 20
+# A third of slew margin and a fifth of capacitance margin. With a fifth of
+# each, routing left 109 pins over the slew limit at SS in the rotator, on
+# INVx1 drivers and scan outputs whose routed nets ran longer than this
+# estimate (R09). Long spine nets get a repeater every 200 um.
+repair_design -verbose -slew_margin 30 -cap_margin 20 -max_wire_length 200
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
@@ -85,17 +87,12 @@ repair_timing_helper -setup
 
 # Hold buffers are RVT delay cells, as after the tree.
 set hold_buffers [get_lib_cells {*/HB*xp67_ASAP7_75t_R */BUFx2_ASAP7_75t_R}]
-# Flat timing across both levels read the hold of the relay-to-partition
-# paths 17.5 ps worse than the top's analysis through the partition's fast
-# view (R06: -20.1 ps against -2.6 ps at u_part0/u_in/in_llr[64]); the
-# partition's own tree was 20 ps later in flat timing, where its clock pin
-# sees the slew of the top's trunk. A hold margin of 30 ps everywhere took
-# 2,728 hold buffers and left setup at -70.0 ps at SS after global route
-# (R07). The flow's 10 ps stay, and the checks at the partitions' inputs
-# alone get 20 ps more hold uncertainty than the constraints' 8 ps.
-set_clock_uncertainty -hold 28.0 [partition_pins]
 unset_dont_use $hold_buffers
 repair_timing_helper -hold
+
+# The partitions' inputs get the hold margin that flat timing asks for on
+# top of the flow's own (see partition_hold.tcl).
+partition_input_hold $::env(PART_INPUT_HOLD_PS) 30.0 part_input_hold
 set_dont_use $hold_buffers
 
 global_route -start_incremental

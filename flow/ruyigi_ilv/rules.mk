@@ -73,6 +73,7 @@ $(TOP_STAMPS)/cts: FORCE
 
 $(TOP_STAMPS)/grt: FORCE
 	@$(STAMP) $@ $(TOP_BACKEND) flow/ruyigi_ilv/route.tcl flow/ruyigi_ilv/fastroute.tcl flow/ruyigi_ilv/clock_levels.tcl \
+	    flow/ruyigi_ilv/route_prepare.tcl flow/ruyigi_ilv/partition_hold.tcl \
 	    flow/common/clock_report.tcl $(TOP_SETTINGS)
 
 $(TOP_STAMPS)/route: FORCE
@@ -80,14 +81,8 @@ $(TOP_STAMPS)/route: FORCE
 
 $(TOP_STAMPS)/eco: FORCE
 	@$(STAMP) $@ $(TOP_BACKEND) $(TOP_FLOW_SDC) flow/ruyigi_ilv/eco.tcl flow/ruyigi_ilv/eco_extract.tcl flow/ruyigi_ilv/clock_levels.tcl \
+	    flow/ruyigi_ilv/partition_hold.tcl \
 	    flow/ruyigi_ilv/fastroute.tcl flow/common/clock_report.tcl $(TOP_PART_TYPICAL) $(TOP_SETTINGS)
-
-$(TOP_STAMPS)/eco_timing: FORCE
-	@$(STAMP) $@ $(TOP_BACKEND) $(TOP_FLOW_SDC) flow/ruyigi_ilv/eco_timing.tcl \
-	    flow/ruyigi_ilv/eco_extract.tcl flow/ruyigi_ilv/fastroute.tcl $(TOP_PART_TYPICAL) $(TOP_SETTINGS)
-
-$(TOP_STAMPS)/eco_route: FORCE
-	@$(STAMP) $@ $(TOP_BACKEND) flow/ruyigi_ilv/eco_route.tcl $(TOP_SETTINGS)
 
 $(TOP_STAMPS)/final: FORCE
 	@$(STAMP) $@ $(TOP_BACKEND) $(TOP_SETTINGS)
@@ -210,9 +205,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route
 # ----------------------------------------------------------------------------
 # eco.tcl extracts the routed database and repairs slew, capacitance, setup,
 # hold and clock-pin slew against it at the slow, fast and typical corners,
-# routes the changed nets again and takes the trunk rule off nets that the
-# router left with rule misses. It works in a folder of its own, from which
-# the final stage runs.
+# takes the trunk rule off nets that the router left with rule misses and
+# routes every signal net again. It extracts the new route and fails on any
+# miss there. It works in a folder of its own, from which the final stage
+# runs.
 TOP_ECO         := $(TOP_BUILD)/eco
 TOP_ECO_RESULTS := $(TOP_ECO)/results
 TOP_ECO_REPORTS := $(TOP_ECO)/reports
@@ -230,60 +226,6 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco
 	ECO_PRE_ODB=5_route_pre_eco.odb ECO_PRE_SDC=5_route_pre_eco.sdc ECO_DRC=$(TOP_REPORTS)/5_route_drc.rpt \
 	    ECO_PART_TYPICAL_LIB=$(TOP_PART_TYPICAL) ECO_REPORT=$(TOP_ECO_REPORTS)/eco.rpt \
 	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -s $@
-
-# ----------------------------------------------------------------------------
-# Second ECO round
-# ----------------------------------------------------------------------------
-# eco_timing.tcl repairs the first round's route against its extraction and
-# takes the wires off only the nets that it changes; eco_route.tcl routes
-# them. Where the router stops on a pin without an access point (DRT-1231),
-# the pin joins eco_access_pins.txt and the route runs again, up to four
-# times. It works in a folder of its own. It is not part of the chain to
-# the final stage: on R10 (run R11) the nets that it routed again came out
-# far longer than the global router had estimated, and setup at SS went
-# from -31.6 to -53.4 ps with 88 slew misses, against 31 before it.
-TOP_ECO2         := $(TOP_BUILD)/eco_timing
-TOP_ECO2_RESULTS := $(TOP_ECO2)/results
-TOP_ECO2_REPORTS := $(TOP_ECO2)/reports
-TOP_ECO2_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_ORFS_VARS) \
-                    RESULTS_DIR=$(TOP_ECO2_RESULTS) REPORTS_DIR=$(TOP_ECO2_REPORTS) LOG_DIR=$(TOP_ECO2)/logs
-TOP_ECO2_PINS    := $(TOP_ECO2_RESULTS)/eco_access_pins.txt
-
-.PHONY: top-eco-timing
-top-eco-timing: $(TOP_ECO2_RESULTS)/5_route.odb
-
-# The repair writes 5_4_eco_placed.odb, or 5_route.odb itself when there is
-# nothing to repair.
-$(TOP_ECO2_RESULTS)/5_4_eco_placed.odb: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_STAMPS)/eco_timing
-	mkdir -p $(TOP_ECO2_RESULTS) $(TOP_ECO2_REPORTS) $(TOP_ECO2)/logs
-	cp $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO2_RESULTS)/5_route_pre_eco.odb
-	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO2_RESULTS)/5_route_pre_eco.sdc
-	rm -f $@ $(TOP_ECO2_RESULTS)/5_route.odb
-	EXTRACT_ODB=$(TOP_ECO2_RESULTS)/5_route_pre_eco.odb EXTRACT_SPEF=$(TOP_ECO2_RESULTS)/eco_before.spef \
-	    $(TOP_ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
-	test -s $(TOP_ECO2_RESULTS)/eco_before.spef
-	ECO_PRE_ODB=5_route_pre_eco.odb ECO_PRE_SDC=5_route_pre_eco.sdc ECO_SPEF=$(TOP_ECO2_RESULTS)/eco_before.spef \
-	    ECO_PART_TYPICAL_LIB=$(TOP_PART_TYPICAL) ECO_REPORT=$(TOP_ECO2_REPORTS)/eco.rpt \
-	    $(TOP_ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_timing
-	if [ -s $(TOP_ECO2_RESULTS)/5_route.odb ]; then cp $(TOP_ECO2_RESULTS)/5_route.odb $@; fi
-	test -s $@
-
-$(TOP_ECO2_RESULTS)/5_route.odb: $(TOP_ECO2_RESULTS)/5_4_eco_placed.odb $(TOP_STAMPS)/eco_route
-	rm -f $(TOP_ECO2_PINS)
-	if cmp -s $< $(TOP_ECO2_RESULTS)/5_route_pre_eco.odb; then \
-	    cp $< $@; cp $(TOP_ECO2_RESULTS)/5_route_pre_eco.sdc $(TOP_ECO2_RESULTS)/5_route.sdc; \
-	else \
-	    rm -f $@; \
-	    for attempt in 1 2 3 4; do \
-	        if ECO_ACCESS_PINS=$(TOP_ECO2_PINS) $(TOP_ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_route.tcl \
-	               RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt; then break; fi; \
-	        pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-	               $(TOP_ECO2)/logs/5_5_eco_route_$$attempt.log | tail -n 1); \
-	        if [ -z "$$pin" ]; then echo "eco route: attempt $$attempt failed without DRT-1231"; exit 1; fi; \
-	        echo "$$pin" >> $(TOP_ECO2_PINS); \
-	    done; \
-	fi
 	test -s $@
 
 # ----------------------------------------------------------------------------
@@ -343,28 +285,6 @@ $(TOP_BUILD)/ruyigi_ilv_congestion.png: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)
 	test -s $@
 
 # ----------------------------------------------------------------------------
-# Views of the top
-# ----------------------------------------------------------------------------
-# As for the partition, one session a corner and constraints without drivers.
-.PHONY: top-views
-top-views: $(TOP_BUILD)/views/ruyigi_ilv.lef $(TOP_BUILD)/views/ruyigi_ilv_slow.lib \
-           $(TOP_BUILD)/views/ruyigi_ilv_fast.lib
-
-$(TOP_BUILD)/views/ruyigi_ilv.sdc: $(TOP_STAMPS)/report
-	mkdir -p $(dir $@)
-	{ echo "# Generated by make top-views from sdc/ruyigi_ilv.func.sdc, without its drivers."; \
-	  grep -v '^set_driving_cell' sdc/ruyigi_ilv.func.sdc; } > $@
-
-$(TOP_BUILD)/views/ruyigi_ilv_%.lib: $(TOP_FINAL)/6_final.odb $(TOP_BUILD)/views/ruyigi_ilv.sdc
-	VIEW_ODB=$< VIEW_SPEF=$(TOP_FINAL)/6_final.spef VIEW_SDC=$(TOP_BUILD)/views/ruyigi_ilv.sdc \
-	    VIEW_CORNER=$* VIEW_DIR=$(TOP_BUILD)/views \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$*
-	test -s $@
-
-$(TOP_BUILD)/views/ruyigi_ilv.lef: $(TOP_BUILD)/views/ruyigi_ilv_slow.lib
-	test -s $@
-
-# ----------------------------------------------------------------------------
 # Power feed points
 # ----------------------------------------------------------------------------
 # The M9 points under each bump, for the sign-off configuration's sources.
@@ -383,3 +303,173 @@ $(TOP_REPORTS)/bumps.toml: $(TOP_RESULTS)/2_floorplan.odb flow/ruyigi_ilv/bumps.
 .PHONY: clean-top
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# The package for chip integration, in build/views. Each file comes from the
+# final database that the level's sign-off configuration names, or from the
+# level's last sign-off run, and nothing here rebuilds them: make signoff
+# comes first. The stamps hold the content of the sources, so a view is
+# written again for a new database and never for a new date alone.
+VIEWS         := $(BUILD)/views
+VIEWS_WORK    := $(VIEWS)/work
+VIEWS_STAMPS  := $(VIEWS_WORK)/stamps
+VIEWS_CORNERS := slow typical fast
+VIEWS_MODES   := func shift
+
+signoff_file   = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"][sys.argv[2]])' $(1) $(2))
+signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# Runs and commits, named by the release run
+VIEWS_CHECKOUT    := $(shell git describe --always --dirty=+changes 2>/dev/null)
+VIEWS_PART_RUN    ?=
+VIEWS_TOP_RUN     ?=
+VIEWS_PART_COMMIT ?= $(VIEWS_CHECKOUT)
+VIEWS_TOP_COMMIT  ?= $(VIEWS_CHECKOUT)
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# Liberty and constraints are timed with the flow's extraction of the final
+# database, as the partition's views that the top was built from. The
+# netlist and the SPEF of each corner are sign-off's own export and
+# extraction of that database, which its LVS and timing read.
+VIEWS_PART_ODB    := $(call signoff_file,signoff/ilv_part.toml,odb)
+VIEWS_PART_GDS    := $(call signoff_file,signoff/ilv_part.toml,gds)
+VIEWS_PART_SPEF   := build/ilv_part/results/6_final.spef
+VIEWS_PART_OUT    := build/signoff/ilv_part
+VIEWS_PART_MODELS := $(addprefix build/ilv_part/views/, ilv_part.lef ilv_part_slow.lib \
+                       ilv_part_typical.lib ilv_part_fast.lib)
+
+VIEWS_TOP_ODB     := $(call signoff_file,signoff/ruyigi_ilv.toml,odb)
+VIEWS_TOP_GDS     := $(call signoff_file,signoff/ruyigi_ilv.toml,gds)
+VIEWS_TOP_SPEF    := $(patsubst $(ROOT)/%,%,$(TOP_FINAL))/6_final.spef
+VIEWS_TOP_OUT     := build/signoff/ruyigi_ilv
+
+VIEWS_PART_VIEWS  := $(addprefix $(PART_VIEW_DIR)/, ilv_part.lef ilv_part_slow.lib ilv_part_typical.lib \
+                       ilv_part_fast.lib)
+
+VIEWS_SIGNOFF_SPEFS = $(foreach corner,SS TT FF,$(1)/parasitics/$(corner).spef)
+
+VIEWS_FILES := $(addprefix $(VIEWS)/, \
+    ilv_part.gds ilv_part.lef $(foreach corner,$(VIEWS_CORNERS),ilv_part_$(corner).lib) ilv_part.v \
+    $(foreach corner,$(VIEWS_CORNERS),ilv_part_$(corner).spef) $(foreach mode,$(VIEWS_MODES),ilv_part.$(mode).sdc) \
+    ruyigi_ilv.gds ruyigi_ilv.lef $(foreach corner,$(VIEWS_CORNERS),ruyigi_ilv_$(corner).lib) ruyigi_ilv.v \
+    $(foreach corner,$(VIEWS_CORNERS),ruyigi_ilv_$(corner).spef) $(foreach mode,$(VIEWS_MODES),ruyigi_ilv.$(mode).sdc))
+
+# The sessions write only below build/views.
+VIEWS_ORFS_DIRS = WORK_HOME=$(VIEWS_WORK)/$(1) RESULTS_DIR=$(VIEWS_WORK)/$(1) REPORTS_DIR=$(VIEWS_WORK)/$(1) \
+                  LOG_DIR=$(VIEWS_WORK)/logs OBJECTS_DIR=$(VIEWS_WORK)/$(1)/objects NUM_CORES=3
+
+.PHONY: views-package views-list
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+$(VIEWS_STAMPS)/ilv_part.copy: FORCE
+	@$(STAMP) $@ $(VIEWS_PART_GDS) $(VIEWS_PART_MODELS) $(VIEWS_PART_OUT)/layout/final.v \
+	    $(call VIEWS_SIGNOFF_SPEFS,$(VIEWS_PART_OUT))
+
+$(VIEWS_STAMPS)/ilv_part.sdc: FORCE
+	@$(STAMP) $@ $(VIEWS_PART_ODB) $(VIEWS_PART_SPEF) $(PART_SDC) scripts/sheets/write_sdc.tcl "tools=$(TOOL_VERSIONS)"
+
+$(VIEWS_STAMPS)/ruyigi_ilv.copy: FORCE
+	@$(STAMP) $@ $(VIEWS_TOP_GDS) $(VIEWS_TOP_OUT)/layout/final.v $(call VIEWS_SIGNOFF_SPEFS,$(VIEWS_TOP_OUT))
+
+$(VIEWS_STAMPS)/ruyigi_ilv.model: FORCE
+	@$(STAMP) $@ $(VIEWS_TOP_ODB) $(VIEWS_TOP_SPEF) sdc/ruyigi_ilv.func.sdc $(VIEWS_PART_VIEWS) \
+	    flow/common/write_views.tcl $(TOP_SETTINGS)
+
+$(VIEWS_STAMPS)/ruyigi_ilv.sdc: FORCE
+	@$(STAMP) $@ $(VIEWS_TOP_ODB) $(VIEWS_TOP_SPEF) $(TOP_SDC) $(VIEWS_PART_VIEWS) \
+	    scripts/sheets/write_sdc.tcl $(TOP_SETTINGS)
+
+# ----------------------------------------------------------------------------
+# Copies of the signed-off files
+# ----------------------------------------------------------------------------
+$(addprefix $(VIEWS)/, ilv_part.gds ilv_part.lef $(foreach corner,$(VIEWS_CORNERS),ilv_part_$(corner).lib) \
+    ilv_part.v $(foreach corner,$(VIEWS_CORNERS),ilv_part_$(corner).spef)) &: $(VIEWS_STAMPS)/ilv_part.copy
+	mkdir -p $(VIEWS)
+	cp $(VIEWS_PART_GDS) $(VIEWS)/ilv_part.gds
+	cp $(VIEWS_PART_MODELS) $(VIEWS)/
+	cp $(VIEWS_PART_OUT)/layout/final.v $(VIEWS)/ilv_part.v
+	$(foreach corner,$(VIEWS_CORNERS), \
+	    cp $(VIEWS_PART_OUT)/parasitics/$(call signoff_corner,$(corner)).spef $(VIEWS)/ilv_part_$(corner).spef;)
+
+$(addprefix $(VIEWS)/, ruyigi_ilv.gds ruyigi_ilv.v $(foreach corner,$(VIEWS_CORNERS),ruyigi_ilv_$(corner).spef)) &: \
+    $(VIEWS_STAMPS)/ruyigi_ilv.copy
+	mkdir -p $(VIEWS)
+	cp $(VIEWS_TOP_GDS) $(VIEWS)/ruyigi_ilv.gds
+	cp $(VIEWS_TOP_OUT)/layout/final.v $(VIEWS)/ruyigi_ilv.v
+	$(foreach corner,$(VIEWS_CORNERS), \
+	    cp $(VIEWS_TOP_OUT)/parasitics/$(call signoff_corner,$(corner)).spef $(VIEWS)/ruyigi_ilv_$(corner).spef;)
+
+# ----------------------------------------------------------------------------
+# Timing models and abstract of the top
+# ----------------------------------------------------------------------------
+# One session a corner, from constraints without set_driving_cell, as for
+# the partition. The top's ADDITIONAL_LIBS holds the partition's slow view,
+# so the typical sessions are given its typical view instead.
+VIEWS_TOP_TYPICAL = $(if $(filter typical,$(1)),ADDITIONAL_LIBS=$(TOP_PART_TYPICAL))
+
+$(VIEWS_WORK)/ruyigi_ilv.views.sdc: $(VIEWS_STAMPS)/ruyigi_ilv.model
+	mkdir -p $(dir $@)
+	{ echo "# Generated by make views from sdc/ruyigi_ilv.func.sdc, without its drivers."; \
+	  grep -v '^set_driving_cell' sdc/ruyigi_ilv.func.sdc; } > $@
+
+$(VIEWS)/ruyigi_ilv_%.lib: $(VIEWS_WORK)/ruyigi_ilv.views.sdc $(VIEWS_STAMPS)/ruyigi_ilv.model
+	rm -f $@
+	VIEW_ODB=$(ROOT)/$(VIEWS_TOP_ODB) VIEW_SPEF=$(ROOT)/$(VIEWS_TOP_SPEF) VIEW_SDC=$< VIEW_CORNER=$* \
+	    VIEW_DIR=$(VIEWS) $(TOP_ORFS) $(call VIEWS_ORFS_DIRS,ruyigi_ilv) $(call VIEWS_TOP_TYPICAL,$*) \
+	    run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=ruyigi_ilv_views_$*
+	test -s $@
+
+$(VIEWS)/ruyigi_ilv.lef: $(VIEWS)/ruyigi_ilv_slow.lib
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Constraints by mode
+# ----------------------------------------------------------------------------
+# Each level's own files, with the register that the sign-off helper takes
+# as the mean clock arrival written in, so that they read without it.
+$(VIEWS)/ilv_part.%.sdc: $(VIEWS_STAMPS)/ilv_part.sdc
+	mkdir -p $(VIEWS_WORK)
+	rm -f $@ $(VIEWS_WORK)/ilv_part.$*.sdc
+	VIEW_ODB=$(ROOT)/$(VIEWS_PART_ODB) VIEW_SPEF=$(ROOT)/$(VIEWS_PART_SPEF) VIEW_MODE_SDC=$(ROOT)/sdc/ilv_part.$*.sdc \
+	    VIEW_SDC_OUT=$(VIEWS_WORK)/ilv_part.$*.sdc $(PART_ORFS) $(call VIEWS_ORFS_DIRS,ilv_part) \
+	    run RUN_SCRIPT=$(ROOT)/scripts/sheets/write_sdc.tcl RUN_LOG_NAME_STEM=ilv_part_sdc_$*
+	{ echo "# Generated by make views (scripts/sheets/write_sdc.tcl) from sdc/ilv_part.$*.sdc"; \
+	  echo "# (SHA-256 $$(sha256sum < sdc/ilv_part.$*.sdc | cut -d ' ' -f 1))"; \
+	  echo "# and $(VIEWS_PART_ODB). Do not edit."; cat $(VIEWS_WORK)/ilv_part.$*.sdc; } > $@
+
+$(VIEWS)/ruyigi_ilv.%.sdc: $(VIEWS_STAMPS)/ruyigi_ilv.sdc
+	mkdir -p $(VIEWS_WORK)
+	rm -f $@ $(VIEWS_WORK)/ruyigi_ilv.$*.sdc
+	VIEW_ODB=$(ROOT)/$(VIEWS_TOP_ODB) VIEW_SPEF=$(ROOT)/$(VIEWS_TOP_SPEF) VIEW_MODE_SDC=$(ROOT)/sdc/ruyigi_ilv.$*.sdc \
+	    VIEW_SDC_OUT=$(VIEWS_WORK)/ruyigi_ilv.$*.sdc $(TOP_ORFS) $(call VIEWS_ORFS_DIRS,ruyigi_ilv) \
+	    $(call VIEWS_TOP_TYPICAL,typical) \
+	    run RUN_SCRIPT=$(ROOT)/scripts/sheets/write_sdc.tcl RUN_LOG_NAME_STEM=ruyigi_ilv_sdc_$*
+	{ echo "# Generated by make views (scripts/sheets/write_sdc.tcl) from sdc/ruyigi_ilv.$*.sdc"; \
+	  echo "# (SHA-256 $$(sha256sum < sdc/ruyigi_ilv.$*.sdc | cut -d ' ' -f 1))"; \
+	  echo "# and $(VIEWS_TOP_ODB). Do not edit."; cat $(VIEWS_WORK)/ruyigi_ilv.$*.sdc; } > $@
+
+# ----------------------------------------------------------------------------
+# List of the package and figures of the integration notes
+# ----------------------------------------------------------------------------
+# The release run names its runs: make views VIEWS_PART_RUN=Rnn VIEWS_TOP_RUN=Rnn.
+# The commits default to the checkout's, marked +changes when it has any.
+views-list: $(VIEWS_FILES)
+	@if [ -z "$(VIEWS_PART_RUN)" ] || [ -z "$(VIEWS_TOP_RUN)" ]; then \
+	    echo "views: name the runs, as in make views VIEWS_PART_RUN=Rnn VIEWS_TOP_RUN=Rnn"; exit 1; fi
+	python3 scripts/sheets/views.py --views $(VIEWS) --work $(VIEWS_WORK) \
+	    --part-run $(VIEWS_PART_RUN) --part-commit $(VIEWS_PART_COMMIT) --part-report $(VIEWS_PART_OUT)/report.json \
+	    --top-run $(VIEWS_TOP_RUN) --top-commit $(VIEWS_TOP_COMMIT) --top-report $(VIEWS_TOP_OUT)/report.json \
+	    --top-timing $(patsubst $(ROOT)/%,%,$(TOP_REPORTS))/final/timing.rpt \
+	    --top-timing-odb $(patsubst $(ROOT)/%,%,$(TOP_FINAL))/6_final.odb
+
+# The tables of the integration notes follow only a package that passes.
+views-package: views-list
+	$(MAKE) --no-print-directory check-package
+	mkdir -p doc/sheets
+	cp $(VIEWS_WORK)/views.rst $(VIEWS_WORK)/clock_arrival.rst $(VIEWS_WORK)/clock_pins.rst doc/sheets/

@@ -51,7 +51,7 @@ FLAT_ENV  = CHECK_STAGE=$(CHECK_STAGE) CHECK_PART_OUT=$(PART_OUT) CHECK_TOP_OUT=
 OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 3
 STA_CHECK      = sta -no_init -no_splash -exit -threads 3
 
-.PHONY: checks check-netlists $(addprefix check-,$(CHECK_NAMES))
+.PHONY: checks check-netlists $(addprefix check-,$(CHECK_NAMES)) record-partition_hold_loss
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -110,3 +110,33 @@ check-scan: check-netlists
 	@CHECK_STAGE=$(CHECK_STAGE) CHECK_PART_NETLIST=$(CHECK_PART_V) CHECK_TOP_NETLIST=$(CHECK_TOP_V) \
 	    CHECK_PART_PLACED=$(PART_PLACED_V) CHECK_TOP_PLACED=$(TOP_PLACED_V) \
 	    $(CHECK_RUN) scan 5400 python3 scripts/checks/scan.py
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+# Hold slack that the partitions' inputs lose in flat timing against the
+# top's view of ilv_part, per placement. A figure for the run records and the
+# ECO's margin, not a check: it judges nothing, and fails only when it can't
+# run.
+RECORDS_BUILD := build/records
+
+record-partition_hold_loss:
+	@mkdir -p $(RECORDS_BUILD)
+	@$(FLAT_ENV) timeout 7200 $(STA_CHECK) scripts/records/partition_hold_loss.tcl \
+	    > $(RECORDS_BUILD)/partition_hold_loss.txt 2>&1; status=$$?; \
+	    cat $(RECORDS_BUILD)/partition_hold_loss.txt; \
+	    grep -q '^RECORD partition_hold_loss complete$$' $(RECORDS_BUILD)/partition_hold_loss.txt && exit $$status; exit 1
+
+# ----------------------------------------------------------------------------
+# Hand-off package
+# ----------------------------------------------------------------------------
+# Not among CHECK_NAMES: the package is written after the release run's
+# sign-off, by make views, which ends with this check. CHECK_VIEWS names
+# another package, such as a fault's copy.
+CHECK_VIEWS    ?= build/views
+PACKAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: check-package
+check-package:
+	@CHECK_VIEWS=$(CHECK_VIEWS) CHECK_PART_OUT=$(PART_OUT) CHECK_TOP_OUT=$(TOP_OUT) \
+	    $(CHECK_RUN) package 900 $(PACKAGE_PYTHON) scripts/checks/package.py

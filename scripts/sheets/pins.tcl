@@ -141,7 +141,8 @@ foreach part $parts {
         set port "dec${decoder}_[string range $pin 4 end]"
         lassign [port_place $port] layer x y edge
         if {$edge ne $outer} { stop "port $port lies on the $edge edge, not the $outer edge" }
-        lappend pins [list $port $layer $x $y $edge $part/$pin [join $layers /] $part_x $part_y $part_edge]
+        set direction [string tolower [[$block findBTerm $port] getIoType]]
+        lappend pins [list $port $direction $layer $x $y $edge $part/$pin [join $layers /] $part_x $part_y $part_edge]
     }
     if {![llength $pins]} { stop "$part has no dec_* pins" }
 
@@ -155,7 +156,7 @@ foreach part $parts {
 
     set rows {}
     set index 0
-    foreach pin [lsort -real -index 3 [lsort -dictionary -index 0 $pins]] {
+    foreach pin [lsort -real -index 4 [lsort -dictionary -index 0 $pins]] {
         lappend rows [list [incr index] {*}$pin]
     }
     lassign [$inst getLocation] origin_x origin_y
@@ -166,7 +167,7 @@ foreach part $parts {
         "# and the output pin of partition $part that feeds it. $part is placed $orient with its" \
         "# lower left corner at ([um $origin_x], [um $origin_y]). Pins are listed from south to north." \
         $frame_line \
-        "order,port,layer,x_um,y_um,edge,partition_pin,partition_layer,partition_x_um,partition_y_um,partition_edge"] $rows
+        "order,port,direction,layer,x_um,y_um,edge,partition_pin,partition_layer,partition_x_um,partition_y_um,partition_edge"] $rows
     puts "pins.tcl: pins_dec$decoder.csv, [llength $rows] pins of $part ($orient) on the $outer edge"
 }
 

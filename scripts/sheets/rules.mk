@@ -3,12 +3,14 @@
 # ============================================================================
 # Included by the Makefile, or run alone from the project's root:
 #   make -f scripts/sheets/rules.mk sheets
-# SHEETS_TOP_ODB names the top's database, the final one by default, and the
-# sheets fail while it is missing.
+# SHEETS_TOP_ODB names the top's database, the final one by default, and
+# SHEETS_TOP_LEF the block's abstract from make views. The sheets fail while
+# either is missing.
 
 SHEETS_BUILD    := build/sheets
 SHEETS_DOC      := doc/sheets
 SHEETS_TOP_ODB  ?= build/ruyigi_ilv/signoff/final.odb
+SHEETS_TOP_LEF  ?= build/views/ruyigi_ilv.lef
 SHEETS_PKG      ?= rtl/ilv_pkg.sv
 SHEETS_MODEL    ?= tb/ilv_model_pkg.sv
 SHEETS_BENCH    := scripts/sheets/order_dump_tb.sv
@@ -62,5 +64,7 @@ sheets-pins:
 	rm -f $(addprefix $(SHEETS_BUILD)/,$(SHEETS_PINS))
 	SHEETS_TOP_ODB=$(SHEETS_TOP_ODB) SHEETS_DIR=$(SHEETS_BUILD) $(SHEETS_OPENROAD) scripts/sheets/pins.tcl
 	for sheet in $(SHEETS_PINS); do test -s $(SHEETS_BUILD)/$$sheet || exit 1; done
+	python3 scripts/sheets/pins_lef.py $(SHEETS_TOP_LEF) $(addprefix $(SHEETS_BUILD)/,$(SHEETS_PINS)) \
+	    || { rm -f $(addprefix $(SHEETS_BUILD)/,$(SHEETS_PINS)); exit 1; }
 
 sheets-force:
