@@ -22,14 +22,37 @@ ci:
 # Both levels from the checkout to GDS, the sign-off of each level and the
 # project's own checks. Every step runs whatever the one before gave, and
 # the target fails if any failed. The top is built from the committed views,
-# which the top's sign-off compares with the ones just built.
+# which the top's sign-off compares with the ones just built. The
+# partition's sign-off runs beside the top's flow and ends before the top's
+# sign-off starts, and each sign-off run records its figures in
+# runs/signoff.csv. Each step's start and end go to
+# build/release/steps.log.
+RELEASE_LOG := $(BUILD)/release
+
 signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory part-final part-views part-report || failed="$$failed partition-flow"; \
-	signoff run signoff/ilv_part.toml || failed="$$failed signoff-ilv_part"; \
-	$(MAKE) --no-print-directory top-final || failed="$$failed top-flow"; \
-	signoff run signoff/ruyigi_ilv.toml || failed="$$failed signoff-ruyigi_ilv"; \
-	$(MAKE) --no-print-directory checks || failed="$$failed own-checks"; \
+	@mkdir -p $(RELEASE_LOG); : > $(RELEASE_LOG)/steps.log; failed=""; \
+	step() { echo "$$1 start $$(date -u +%FT%TZ)" >> $(RELEASE_LOG)/steps.log; }; \
+	done_step() { echo "$$1 end $$(date -u +%FT%TZ) $$2" >> $(RELEASE_LOG)/steps.log; }; \
+	signed_off() { [ "$$(tail -n 1 $$1 | cut -d ' ' -f 1-2)" = "SIGNOFF PASS" ]; }; \
+	step partition-flow; \
+	if $(MAKE) --no-print-directory part-final part-views part-report; then done_step partition-flow pass; \
+	else done_step partition-flow fail; failed="$$failed partition-flow"; fi; \
+	step signoff-ilv_part; \
+	( signoff run signoff/ilv_part.toml --record -j 4 > $(RELEASE_LOG)/signoff_ilv_part.log 2>&1 ) & part_job=$$!; \
+	step top-flow; \
+	if $(MAKE) --no-print-directory top-final; then done_step top-flow pass; \
+	else done_step top-flow fail; failed="$$failed top-flow"; fi; \
+	wait $$part_job; cat $(RELEASE_LOG)/signoff_ilv_part.log; \
+	if signed_off $(RELEASE_LOG)/signoff_ilv_part.log; then done_step signoff-ilv_part pass; \
+	else done_step signoff-ilv_part fail; failed="$$failed signoff-ilv_part"; fi; \
+	step signoff-ruyigi_ilv; \
+	signoff run signoff/ruyigi_ilv.toml --record -j 8 2>&1 | tee $(RELEASE_LOG)/signoff_ruyigi_ilv.log; \
+	if signed_off $(RELEASE_LOG)/signoff_ruyigi_ilv.log; then done_step signoff-ruyigi_ilv pass; \
+	else done_step signoff-ruyigi_ilv fail; failed="$$failed signoff-ruyigi_ilv"; fi; \
+	step own-checks; \
+	if $(MAKE) --no-print-directory checks; then done_step own-checks pass; \
+	else done_step own-checks fail; failed="$$failed own-checks"; fi; \
+	cat $(RELEASE_LOG)/steps.log; \
 	if [ -n "$$failed" ]; then echo "RELEASE RUN FAIL:$$failed"; exit 1; fi; \
 	echo "RELEASE RUN PASS"
 

@@ -240,7 +240,8 @@ TOP_FINAL_ORFS  = $(TOP_ECO_ORFS)
 .PHONY: top-final
 top-final: $(TOP_SIGNOFF)/final.odb $(TOP_SIGNOFF)/final.gds $(TOP_SIGNOFF)/synth.v \
            $(TOP_REPORTS)/final/timing.rpt $(TOP_REPORTS)/final/units.rpt $(TOP_REPORTS)/bumps.toml \
-           $(TOP_BUILD)/ruyigi_ilv_route.png $(TOP_BUILD)/ruyigi_ilv_congestion.png
+           $(TOP_BUILD)/ruyigi_ilv_route.png $(TOP_BUILD)/ruyigi_ilv_congestion.png \
+           $(TOP_REPORTS)/final/scan_enable.rpt
 
 $(TOP_FINAL)/6_final.odb: $(TOP_FINAL)/5_route.odb $(TOP_STAMPS)/final
 	QT_QPA_PLATFORM=offscreen $(TOP_FINAL_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -264,6 +265,17 @@ $(TOP_REPORTS)/final/timing.rpt: $(TOP_FINAL)/6_final.odb $(TOP_STAMPS)/report
 	REPORT_ODB=$< REPORT_SPEF=$(TOP_FINAL)/6_final.spef REPORT_FILE=$@ \
 	    REPORT_SDC=$(ROOT)/sdc/ruyigi_ilv.func.sdc \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/report_timing.tcl RUN_LOG_NAME_STEM=final_timing
+	grep -q '^complete$$' $@
+
+# Worst arrival and slew of the scan-enable tree at SS, with scan_en free.
+$(TOP_STAMPS)/scan_enable: FORCE
+	@$(STAMP) $@ sdc/ruyigi_ilv.shift.sdc flow/ruyigi_ilv/report_scan_enable.tcl $(TOP_SETTINGS)
+
+$(TOP_REPORTS)/final/scan_enable.rpt: $(TOP_FINAL)/6_final.odb $(TOP_STAMPS)/scan_enable
+	mkdir -p $(dir $@)
+	REPORT_ODB=$< REPORT_SPEF=$(TOP_FINAL)/6_final.spef REPORT_FILE=$@ \
+	    REPORT_SDC=$(ROOT)/sdc/ruyigi_ilv.shift.sdc \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/report_scan_enable.tcl RUN_LOG_NAME_STEM=final_scan_enable
 	grep -q '^complete$$' $@
 
 $(TOP_REPORTS)/final/units.rpt: $(TOP_FINAL)/6_final.odb flow/common/report_units.tcl

@@ -11,7 +11,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 
 set check_name flat_timing
 set modes      {func shift}
-set corners    {SS FF}
+set corners    {SS TT FF}
 
 # ============================================================================
 # Session: one mode at one corner

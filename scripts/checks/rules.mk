@@ -51,7 +51,7 @@ FLAT_ENV  = CHECK_STAGE=$(CHECK_STAGE) CHECK_PART_OUT=$(PART_OUT) CHECK_TOP_OUT=
 OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads 3
 STA_CHECK      = sta -no_init -no_splash -exit -threads 3
 
-.PHONY: checks check-netlists $(addprefix check-,$(CHECK_NAMES)) record-partition_hold_loss
+.PHONY: checks check-netlists $(addprefix check-,$(CHECK_NAMES)) record-partition_hold_loss record-partition_port_slack
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -126,6 +126,16 @@ record-partition_hold_loss:
 	    > $(RECORDS_BUILD)/partition_hold_loss.txt 2>&1; status=$$?; \
 	    cat $(RECORDS_BUILD)/partition_hold_loss.txt; \
 	    grep -q '^RECORD partition_hold_loss complete$$' $(RECORDS_BUILD)/partition_hold_loss.txt && exit $$status; exit 1
+
+# Worst setup at SS and hold at FF through the partition's inputs and outputs
+# in each placement, flat, as a table for the interface specification.
+# RECORD_RUN names the run in the table's last column.
+record-partition_port_slack:
+	@mkdir -p $(RECORDS_BUILD)
+	@$(FLAT_ENV) RECORD_RUN=$(RECORD_RUN) timeout 3600 $(STA_CHECK) scripts/records/partition_port_slack.tcl \
+	    > $(RECORDS_BUILD)/partition_port_slack.txt 2>&1; status=$$?; \
+	    cat $(RECORDS_BUILD)/partition_port_slack.txt; \
+	    grep -q '^RECORD partition_port_slack complete$$' $(RECORDS_BUILD)/partition_port_slack.txt && exit $$status; exit 1
 
 # ----------------------------------------------------------------------------
 # Hand-off package
