@@ -134,3 +134,23 @@ figure that the stage does not give.
      - 3 (router, Rect Only on M5)
      - 30,738
      - records/r11_top_eco_second_round.rst
+   * - R12
+     - ilv_part
+     - rebuilt from its floorplan for changed stamps (views identical to R05's); whole sign-off run, FAIL on ``record`` only until the shift mode's timing figures were recorded
+     - +2.1
+     - 0
+     - +0.5
+     - \-
+     - 0 (drc)
+     - 29,516
+     - records/r12_top_closure.rst
+   * - R12
+     - ruyigi_ilv
+     - rebuilt from synthesis after the spine's register change; routed (1 router miss), ECO (0 router violations), GDS, whole sign-off run through a configuration copy (all design checks pass; FAIL on ``levels``, ``record`` and one fault, artifacts of the copy and the partition's stale report)
+     - +19.0 (+23.8 at global route)
+     - 0
+     - +4.1
+     - 23 (beside partition pins)
+     - 0 (router), 0 (drc)
+     - 29,784
+     - records/r12_top_closure.rst

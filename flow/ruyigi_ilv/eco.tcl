@@ -13,8 +13,8 @@
 #     for (partition_hold.tcl).
 # A database with nothing to repair passes on unchanged. Cells that the
 # repairs leave alone keep their place, and every signal net is routed again
-# from the global router's guides. The new route is extracted and checked
-# again, and the stage fails if it ends with a miss.
+# from the global router's guides. The new route is extracted, and
+# eco_check.tcl judges it afterwards.
 #
 # Environment: ECO_PRE_ODB and ECO_PRE_SDC (in RESULTS_DIR), ECO_DRC (the
 # routed database's rule report), ECO_PART_TYPICAL_LIB, ECO_REPORT.
@@ -165,8 +165,9 @@ incr misses [llength [slow_clock_pins 55.0]]
 if {$misses == 0} {
     note "nothing to repair: the routed database passes on unchanged"
     close $report
-    file copy -force $::env(RESULTS_DIR)/$::env(ECO_PRE_ODB) $::env(RESULTS_DIR)/5_route.odb
-    file copy -force $::env(RESULTS_DIR)/$::env(ECO_PRE_SDC) $::env(RESULTS_DIR)/5_route.sdc
+    file copy -force $::env(RESULTS_DIR)/$::env(ECO_PRE_ODB) $::env(RESULTS_DIR)/5_4_eco_routed.odb
+    file copy -force $::env(RESULTS_DIR)/$::env(ECO_PRE_SDC) $::env(RESULTS_DIR)/5_4_eco_routed.sdc
+    file copy -force $::env(RESULTS_DIR)/eco_before.spef $::env(RESULTS_DIR)/eco_after.spef
     exit 0
 }
 
@@ -336,37 +337,8 @@ check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_routed.sdc
 
-# ============================================================================
-# Check of the new route
-# ============================================================================
-# The new route is extracted in a session of its own, as before the repairs,
-# and the stage fails on any setup, hold, slew or capacitance miss and on
-# the router's own misses, so that a reroute that adds misses never passes
-# on to the final stage.
+# The new route is extracted in a session of its own, as before the
+# repairs, for the check that follows this stage (eco_check.tcl).
 extract $::env(RESULTS_DIR)/5_4_eco_routed.odb after
 state after
-set after_misses {}
-foreach corner {slow fast typical} {
-    set setup [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12}]
-    set hold  [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12}]
-    if {$setup < 0.0} { lappend after_misses [format "setup %.1f ps at %s" $setup $corner] }
-    if {$hold < 0.0}  { lappend after_misses [format "hold %.1f ps at %s" $hold $corner] }
-}
-set slew_count [sta::max_slew_violation_count]
-set cap_count  [sta::max_capacitance_violation_count]
-if {$slew_count} { lappend after_misses "$slew_count slew violations" }
-if {$cap_count}  { lappend after_misses "$cap_count capacitance violations" }
-set router_count 0
-set file [open $::env(REPORTS_DIR)/5_route_drc.rpt r]
-foreach line [split [read $file] \n] {
-    if {[regexp {^\s*violation type:} $line]} { incr router_count }
-}
-close $file
-if {$router_count} { lappend after_misses "$router_count router violations" }
 close $report
-
-if {[llength $after_misses]} {
-    utl::error FLW 966 "The ECO's route ends with misses: [join $after_misses {, }] (5_4_eco_routed.odb)"
-}
-file copy -force $::env(RESULTS_DIR)/5_4_eco_routed.odb $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco_routed.sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -206,9 +206,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route
 # eco.tcl extracts the routed database and repairs slew, capacitance, setup,
 # hold and clock-pin slew against it at the slow, fast and typical corners,
 # takes the trunk rule off nets that the router left with rule misses and
-# routes every signal net again. It extracts the new route and fails on any
-# miss there. It works in a folder of its own, from which the final stage
-# runs.
+# routes every signal net again. eco_check.tcl then times the new route one
+# corner a session, and the route passes on only without a miss. The ECO
+# works in a folder of its own, from which the final stage runs.
 TOP_ECO         := $(TOP_BUILD)/eco
 TOP_ECO_RESULTS := $(TOP_ECO)/results
 TOP_ECO_REPORTS := $(TOP_ECO)/reports
@@ -218,15 +218,43 @@ TOP_ECO_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_ORFS_VARS)
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/5_route.odb
 
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco
+$(TOP_ECO_RESULTS)/5_4_eco_routed.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_ECO)/logs
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route_pre_eco.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route_pre_eco.sdc
-	rm -f $@
+	rm -f $@ $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_REPORTS)/5_route_drc.rpt
 	ECO_PRE_ODB=5_route_pre_eco.odb ECO_PRE_SDC=5_route_pre_eco.sdc ECO_DRC=$(TOP_REPORTS)/5_route_drc.rpt \
 	    ECO_PART_TYPICAL_LIB=$(TOP_PART_TYPICAL) ECO_REPORT=$(TOP_ECO_REPORTS)/eco.rpt \
 	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@
+
+# The route passes on to the final stage only when every corner, each in a
+# session of its own, meets setup, hold, slew and capacitance, and the
+# router left no violation.
+$(TOP_STAMPS)/eco_check: FORCE
+	@$(STAMP) $@ $(TOP_FLOW_SDC) flow/ruyigi_ilv/eco_check.tcl $(TOP_PART_TYPICAL) $(TOP_SETTINGS)
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_4_eco_routed.odb $(TOP_STAMPS)/eco_check
+	rm -f $@ $(TOP_ECO_REPORTS)/eco_check.rpt
+	for corner in slow fast typical; do \
+	    CHECK_CORNER=$$corner CHECK_ODB=$< CHECK_SPEF=$(TOP_ECO_RESULTS)/eco_after.spef \
+	    ECO_PART_TYPICAL_LIB=$(TOP_PART_TYPICAL) \
+	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_check.tcl RUN_LOG_NAME_STEM=5_5_eco_check_$$corner \
+	        > $(TOP_ECO_REPORTS)/eco_check_$$corner.log 2>&1 || exit 1; \
+	    grep -q '^complete$$' $(TOP_ECO_REPORTS)/eco_check_$$corner.log || exit 1; \
+	    grep '^RESULT ' $(TOP_ECO_REPORTS)/eco_check_$$corner.log >> $(TOP_ECO_REPORTS)/eco_check.rpt; \
+	done
+	router=0; if [ -f $(TOP_ECO_REPORTS)/5_route_drc.rpt ]; then \
+	    router=$$(grep -c 'violation type' $(TOP_ECO_REPORTS)/5_route_drc.rpt || true); fi; \
+	echo "RESULT route router_violations $$router" >> $(TOP_ECO_REPORTS)/eco_check.rpt
+	cat $(TOP_ECO_REPORTS)/eco_check.rpt
+	awk '$$1 != "RESULT" { bad = 1 } \
+	     $$3 ~ /_ps$$/ && $$4 < 0 { bad = 1 } \
+	     $$3 ~ /violations$$/ && $$4 != 0 { bad = 1 } \
+	     END { exit bad }' $(TOP_ECO_REPORTS)/eco_check.rpt
+	test $$(grep -c '^RESULT ' $(TOP_ECO_REPORTS)/eco_check.rpt) -eq 13
+	cp $< $@
+	cp $(TOP_ECO_RESULTS)/5_4_eco_routed.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 
 # ----------------------------------------------------------------------------
 # Final database, GDS and reports

@@ -7,20 +7,23 @@ slot type, and interleaves them through 32 single-port SRAMs into four streams
 of 32 four-bit LLRs for the LDPC decoders. The top level `ruyigi_ilv` holds the
 spine and four placements of the hardened partition `ilv_part`.
 
-![Ruyigi-ILV routed, four partitions around the spine (run R10)](runs/pictures/ruyigi_ilv_route.png)
+![Ruyigi-ILV routed, four partitions around the spine (run R12)](runs/pictures/ruyigi_ilv_route.png)
 
-**Status: not signed off.** The RTL is frozen at CT_DEPTH 8 (design
-specification, section 11). The partition `ilv_part` signs off: its whole run
-gives SIGNOFF PASS (run R05, recorded in `runs/signoff.csv`). The top level
-`ruyigi_ilv`, routed with the partition placed four times and repaired by
-its ECO (R10), gives SIGNOFF OPEN in its whole sign-off run: 29 checks pass,
-among them drc, routing, clocks, hold, lvs, ir, power, levels and faults;
-setup at SS (-31.6 ps, 38 endpoints) and slew (8 pins at SS, 23 at FF, up to
-343.5 ps) stay open and are listed in `signoff/pending`. Of the project's
-own checks on R10, `flat_timing` fails on the same setup paths (hold is met
-flat), and `ir_sum` on the top's share of the drop; the others pass. The
-figures below come from the runs named in the table (`runs/runs.rst`),
-measured at commit `a814cb9` (R10) and earlier for R05.
+**Status: not signed off.** The partition `ilv_part` gives SIGNOFF PASS in
+its whole run (R05's layout, rebuilt from its floorplan in R12 with
+identical views). The top level `ruyigi_ilv` was rebuilt in R12 after the
+spine's rotation select and noise indices were registered a cycle early
+(design specification, sections 2 and 11). Its whole sign-off run, on the
+R12 database through a configuration copy that names that database, passed
+every design check: setup, hold, slew, clocks, drc, routing, lvs, ir, power,
+equivalence, bench and mutants. It ended FAIL only on `levels` (the
+partition's report then held the FAIL of its `record` check, renewed since),
+on `record` (the copy's name has no row) and on one planted fault that the
+copy could not carry. The project's own check `flat_timing` fails (setup
+-14.14 ps at SS on input-port paths, hold -0.18 ps at FF inside a
+partition); the other own checks pass. Figures below come from the runs
+named in the table (`runs/runs.rst`), R12 at commit `f46d8ca` with the ECO's
+check split out afterwards.
 
 ## Targets and results
 
@@ -29,22 +32,23 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 914 ps | 0 ps | partition +2.1 ps; top -31.6 ps (38 endpoints, TNS -452.1 ps) | R05, R10 | partition met, top open |
-| Hold at FF | 0 ps | partition +0.5 ps; top +1.1 ps; flat across both levels +0.54 ps (func), +7.77 ps (shift) | R05, R10; own check `flat_timing` on R10 data | met |
+| Setup at SS 0.63 V 100 C, 914 ps | 0 ps | partition +2.1 ps; top +19.0 ps (func), +6,855 ps (shift) | R05, R12 | met |
+| Hold at FF | 0 ps | partition +0.5 ps; top +4.1 ps | R05, R12 | met |
+| Flat setup and hold across both levels | 0 ps | setup -14.14 ps at SS (func), hold -0.18 ps at FF (func and shift) | own check `flat_timing` on R12 | open |
 | Throughput | 128 LLRs per cycle | 128 | bench `workload` | met |
 | Frame latency | at most 48 cycles | 15 (CT_DEPTH 8) | bench `workload` | met |
 | Latency to the far partition's input register | at most 5 cycles | 4 | own check `latency` | met |
-| Clock insertion | at most 600 ps | partition 257.4 ps mean; both levels 501.8 ps at SS, 342.2 ps at FF | R05; own check `insertion` on R10 data | met |
-| Skew | at most 100 ps | partition 27.2 ps; both levels 94.0 ps at SS, 84.2 ps at FF, counting the partitions' SRAMs | R05; own check `insertion` on R10 data | met |
+| Clock insertion | at most 600 ps | both levels 486.8 ps at SS, 323.8 ps at FF | own check `insertion` on R12 | met |
+| Skew | at most 100 ps | both levels 89.3 ps at SS, 76.0 ps at FF | own check `insertion` on R12 | met |
 | Utilization per partition | 53% | 52.86% routed | R05 | met |
-| Channel between partitions | at most 12 um | 8.64 um | own check `floorplan_top` (placed) | met |
-| SLVT share | at most 25% of cells | partition 19.75%, spine 0%, block 15.68% | own check `slvt` on R05 and R10 final data | met |
-| Static IR drop | at most 3% per rail | partition 0.45%; top 2.30% (R10); summed 2.57% VDD, 2.75% VSS | R05, R10, own check `ir_sum` | met in sum; the top's share over DR-9's 1.5% |
-| Power at TT, workload | none stated | 338.0 mW (each partition 79.5 mW) | R10 (sign-off `power`) | reported |
-| Slew, capacitance, fanout | Liberty limits | partition clean; top 8 pins over 320 ps at SS, 23 at FF | R05, R10 | partition met, top open |
-| Partition size | about 25,000 cells placed | 25,282 placed, 29,516 routed | R02, R05 | met |
-| Spine size | about 15,000 cells placed | about 26,000 placed (estimate corrected) | R06 | corrected |
-| Function, coverage, mutants | sign-off bars | 100% lines and branches; mutants 96.7% and 100% (partition) | R05, CI | met |
+| Channel between partitions | at most 12 um | 8.64 um | own check `floorplan_top` on R12 | met |
+| Outline | 19,126 um2 (partition), 105,480 um2 (block) | 19,125 um2, 105,480 um2 | R05, R12 | met |
+| SLVT share | at most 25% of cells | partition 19.75%, spine 0%, block 15.77% | own check `slvt` on R12 | met |
+| Static IR drop | at most 3% per rail, 1.5% for the top (DR-9) | partition 0.40% VDD, 0.45% VSS; top 1.22% VDD, 1.14% VSS | R05, R12 | met |
+| Power at TT, workload | none stated | 338.6 mW (each partition 79.5 mW) | R12 (sign-off `power`) | reported |
+| Slew, capacitance, fanout | Liberty limits | clean at both levels | R05, R12 | met |
+| Scan enable at SS | within a 10 ns shift cycle | worst arrival 955 ps from the port at global route (R10: 2,701 ps) | R12, flow report | met |
+| Function, coverage, mutants | sign-off bars | 100% lines and branches; mutants pass at both levels | R12, CI | met |
 
 ## Use
 
@@ -60,12 +64,11 @@ platform of the flow scripts.
 | `make part-views` | partition abstract and one timing model per corner |
 | `make part-publish` | copies the partition's views to `views/ilv_part/`, which the top is built from |
 | `make top-place`, `make top-final` | top level placed, or routed to GDS, on the partition's views |
-| `make top-eco` | ECO of the routed top: repairs against its extraction and routes it again (the final stage reads it) |
-| `make top-eco-timing` | a second ECO round on the first one's route, rerouting only the nets it changes; outside the chain to the final stage (worse in R11) |
-| `make views` | hand-off views of both levels in `build/views/` |
+| `make top-eco` | ECO of the routed top: repairs against its extraction, routes it again, and passes it on only if every corner, timed alone, is clean |
+| `make views VIEWS_PART_RUN=Rnn VIEWS_TOP_RUN=Rnn` | hand-off package of both levels in `build/views/` from the signed-off databases, checked by `make check-package` |
 | `make sheets` | decoder order sheet and pin order sheets in `doc/sheets/` |
 | `make checks` | the project's own checks across both levels |
-| `make signoff` | release run: both levels to GDS, sign-off of each, own checks |
+| `make signoff` | release run: both levels to GDS, sign-off of each (recorded), own checks; step times in `build/release/steps.log` |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `scripts/sim.sh ruyigi_ilv_tb +test=workload` | one bench run in Verilator |
 | `scripts/ct_depth.sh` | both benches at CT_DEPTH 8, 16 and 32 |
@@ -91,59 +94,49 @@ platform of the flow scripts.
 The open items of sign-off stand in `signoff/pending`, each with its figure.
 Beyond those, the following are known.
 
-- Setup at SS (-31.6 ps, R10) runs through the start-of-frame broadcast
-  from `u_in` into the rotator (a BUFx24 with 120 loads, then a BUFx10 with
-  41). The ECO met setup against R08's extracted route, and its whole
-  reroute then moved the wires it had been judged on. A second round that
-  rerouted only the nets it changed made it worse (R11: -53.4 ps in the
-  flow's report, 88 slew misses), as those nets came out far longer than
-  the global router's estimate in the rotator. A cure is more likely before
-  detailed routing: a broadcast tree built for that fan-out, or slew and
-  setup margins on the rotator's nets that cover its detours.
-- The route stage sets a hold uncertainty of 28 ps on the partitions' clock
-  pins ahead of hold repair, for the 17.5 ps gap between flat timing and the
-  partition's fast view that R06 showed. That setting does not reach the
-  view's hold checks in OpenSTA (R08's routed database read the same worst
-  hold with and without it), and R09's and R10's flat timing no longer show
-  the gap. The setting stays until the route stage is next run. The ECO
-  instead adds delay cells at partition inputs under 21 ps of hold slack at
-  FF (229 cells in R10), which the later flat timing suggests is more
-  margin than needed.
-- The ECO holds every placed cell in place and routes every signal net again
-  (R10: 330 new and 11 resized cells, zero router violations after 18
-  iterations and 78 minutes). Routing only the changed nets stopped on a pin
-  without an access point (R08 trial) or left three Rect Only markers on an
-  untouched clock net (R11).
-- `flow/ruyigi_ilv/eco_timing.tcl` repeats the set-up and repair commands
-  of `eco.tcl` (the tool `duplicates` lists five runs of shared lines). They
-  are to share one file when `eco.tcl` is next changed; a change there now
-  would run R10's ECO again.
-- After detailed routing, setup at SS read 95 ps worse than at global
-  route on one net in the foot (`u_in/_2029_`, an INVx1 whose routed net gave
-  386 ps of slew, R08); the ECO repairs against the extracted parasitics.
+- The whole sign-off run of R12 used a copy of the top's configuration that
+  names the R12 database, because the ECO stage was rerun from the
+  committed flow at the same time. The release run (`make signoff`) signs
+  off the database that the committed flow writes, and records both levels.
+- `flat_timing` fails in two places. Input-port paths (`dm_cfg` to the
+  clock gate of `u_in/u_gate_noise`, -14.14 ps; `rst_n` to the rotation
+  copies, -5.4 ps) read their input delay from the mean arrival over every
+  register of both levels (459.6 ps at SS), where the top's own analysis
+  counts from the spine's registers and gives +19.0 ps. And hold inside
+  `u_part1` (`u_scl/scl_llr[8]` to `u_out.dec_llr[15]`) reads -0.18 ps flat
+  at FF against +0.5 ps in the partition alone, as the partition's clock
+  pin sees the top's trunk slew. The cure is hold margin inside the
+  partition (about 6 ps) and one reference arrival for the port budgets in
+  both analyses; either needs the partition and the top to be built again.
+- The ECO's own session timed three corners at once and read R12's route
+  3.1 ps short of hold at FF, where the fast corner alone reads +4.1 ps
+  (OpenSTA mixes the corners' clock latencies). The check now runs one
+  corner a session (`flow/ruyigi_ilv/eco_check.tcl`). The ECO's repairs
+  still run in the three-corner session, so they may add hold cells that a
+  single corner would not ask for (144 delay cells at partition inputs in
+  R12, against 13 at global route).
+- The route stage left one router violation (M5 spacing of
+  `clock_part_repeater_2_net` at `u_part0`'s clock pin, as in R09), which
+  makes the ECO route every signal net again (about 50 minutes); the trunk
+  rule on the last segment to a partition's clock pin is the cause.
+- The partition's scan-enable budget in shift (5.5 ns) counts on the top's
+  flow bound of 3,330 ps from the port; R12's tree arrives within 955 ps at
+  global route.
 - The gate-level runs of R06 failed because Verilator 5.046 did not
   re-evaluate a gate whose inputs only the bench's class wrote through the
   interface; the bench now drives the design from module variables, and
   turns the design's assertions on at the end of the first reset (R07).
-- The top's static drop at the partitions' supply pins, 2.17% (VDD) and
-  2.30% (VSS), is over the 1.5% share that the design review gives the top
-  (DR-9), while the sums with the partition's own drop are within 3%
-  (own check `ir_sum`, on R10's data).
-- The project's own checks on the final data of R10 (`make checks`):
-  `latency`, `xcheck`, `floorplan_top`, `slvt`, `insertion` and `scan`
-  pass; `flat_timing` fails on setup (-31.62 ps at SS, the top's own paths)
-  and `ir_sum` on the top's share. The checks `ir_sum`, `insertion` and
-  `flat_timing` read data that a fault's copy of the project does not hold,
-  so their bad inputs in `tests/faults/` are run by hand (`make check-NAME`
-  with `PART_OUT` or `TOP_OUT` on the tampered copy); the other own checks
-  are planted as `[[fault]]` entries of the top's sign-off configuration.
-- The skew across both levels in the flow's routed report (93.6 ps at SS,
-  R10) counts the partition view's earliest sink, an SRAM, against the
-  latest spine flip-flop; the partition pins spread from 1.4 ps at the tree
-  to 10.9 ps after routing and the ECO.
-- Global routing of the top leaves 24 to 29 edges over capacity beside the
-  partitions' pins, which the stage allows; the detailed router works on the
-  pins' own tracks there.
+- The checks `ir_sum`, `insertion` and `flat_timing` read data that a
+  fault's copy of the project does not hold, so their bad inputs in
+  `tests/faults/` are run by hand (`make check-NAME` with `PART_OUT` or
+  `TOP_OUT` on the tampered copy); the other own checks are planted as
+  `[[fault]]` entries of the top's sign-off configuration. The package check
+  (`make check-package`) and `scripts/records/rotation_equiv.sh` were each
+  seen to fail on a bad input by hand.
+- The equivalence of the rotation change to the previous RTL is proved over
+  bounded runs (40 half-cycles for the input stage, 8 for the rotator and
+  the header lookup), not by induction; the benches and sign-off's own
+  equivalence of RTL and netlist cover the rest.
 - The pin-order check compares the order and tracks of the partition's pins
   in its four placements, not their connection to the spine's wires, which
   the top's LVS covers.
