@@ -154,3 +154,13 @@ figure that the stage does not give.
      - 0 (router), 0 (drc)
      - 29,784
      - records/r12_top_closure.rst
+   * - R13
+     - both levels
+     - release run ``make signoff`` at d02d1db, flow stages reused from the build cache: SIGNOFF PASS at ilv_part and ruyigi_ilv (recorded); own checks FAIL on flat_timing
+     - +19.0
+     - 0
+     - +4.1
+     - \-
+     - 0 (drc)
+     - 29,784
+     - records/r13_release_steps.log

@@ -13,15 +13,15 @@ ilv_part,timed_endpoints,23372
 ilv_part,wire_length_um,193553
 ruyigi_ilv,bench_frame_latency_cycles,15
 ruyigi_ilv,bench_llr_per_cycle,128
-ruyigi_ilv,cell_area_um2,4033.18
+ruyigi_ilv,cell_area_um2,4025.54
 ruyigi_ilv,core_area_um2,104059
 ruyigi_ilv,die_area_um2,105480
 ruyigi_ilv,excepted_endpoints,0
-ruyigi_ilv,exceptions,2
-ruyigi_ilv,hold_slack_ns,0.001118
+ruyigi_ilv,exceptions,1
+ruyigi_ilv,hold_slack_ns,0.004068
 ruyigi_ilv,period_ns,0.914
-ruyigi_ilv,power_mw,337.973
-ruyigi_ilv,setup_slack_ns,-0.03162
-ruyigi_ilv,synth_cells,24314
-ruyigi_ilv,timed_endpoints,18690
-ruyigi_ilv,wire_length_um,527877
+ruyigi_ilv,power_mw,338.611
+ruyigi_ilv,setup_slack_ns,0.019045
+ruyigi_ilv,synth_cells,23190
+ruyigi_ilv,timed_endpoints,23435
+ruyigi_ilv,wire_length_um,467932

@@ -9,7 +9,7 @@ spine and four placements of the hardened partition `ilv_part`.
 
 ![Ruyigi-ILV routed, four partitions around the spine (run R12)](runs/pictures/ruyigi_ilv_route.png)
 
-**Status: not signed off.** The partition `ilv_part` gives SIGNOFF PASS in
+**Status: both levels SIGNOFF PASS, own check `flat_timing` open.** The release run R13 (`make signoff` at commit `d02d1db`, reusing every flow stage from the build cache; step times in `runs/records/r13_release_steps.log`) gave SIGNOFF PASS at `ilv_part` (28 checks) and at `ruyigi_ilv` (31 checks, record written), and failed only on the project's own checks, where `flat_timing` fails as below. The block is therefore not signed off. The partition `ilv_part` gives SIGNOFF PASS in
 its whole run (R05's layout, rebuilt from its floorplan in R12 with
 identical views). The top level `ruyigi_ilv` was rebuilt in R12 after the
 spine's rotation select and noise indices were registered a cycle early
