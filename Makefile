@@ -121,6 +121,10 @@ $(PART_STAMPS)/grt: FORCE
 $(PART_STAMPS)/route: FORCE
 	@$(STAMP) $@ $(PART_BACKEND) $(PART_SETTINGS)
 
+$(PART_STAMPS)/eco: FORCE
+	@$(STAMP) $@ $(PART_BACKEND) sdc/ilv_part.func.sdc sdc/ilv_part.shift.sdc flow/ilv_part/eco.tcl \
+	    flow/ilv_part/eco_check.tcl flow/common/extract.tcl "eco_hold_ps=$(PART_ECO_HOLD_PS)" $(PART_SETTINGS)
+
 $(PART_STAMPS)/final: FORCE
 	@$(STAMP) $@ $(PART_BACKEND) $(PART_SETTINGS)
 
@@ -228,8 +232,44 @@ $(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb $(PART_STAMPS)/grt
 	$(PART_ORFS) do-5_1_grt
 	grep -q '^slow ' $(PART_REPORTS)/5_grt.rpt
 
-$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb $(PART_STAMPS)/route
-	$(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(PART_RESULTS)/5_3_fillcell.odb: $(PART_RESULTS)/5_1_grt.odb $(PART_STAMPS)/route
+	$(PART_ORFS) do-5_2_route do-5_3_fillcell
+	test -s $@
+
+# Hold ECO of the routed partition against its extraction (eco.tcl), then
+# one session a corner and mode on the new route (eco_check.tcl). The route
+# passes on only when each meets setup and hold with no slew or capacitance
+# miss and the router left no violation; a route that needs no repair passes
+# on unchanged and is checked the same way.
+PART_ECO_HOLD_PS := 8
+
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_3_fillcell.odb $(PART_STAMPS)/eco
+	rm -f $@ $(PART_RESULTS)/5_4_eco.odb $(PART_REPORTS)/eco_check.rpt $(PART_REPORTS)/5_route_drc_eco.rpt
+	ECO_PRE_ODB=5_3_fillcell.odb ECO_PRE_SDC=5_1_grt.sdc ECO_HOLD_MARGIN_PS=$(PART_ECO_HOLD_PS) \
+	    ECO_REPORT=$(PART_REPORTS)/eco.rpt \
+	    $(PART_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ilv_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(PART_RESULTS)/5_4_eco.odb
+	test -s $(PART_RESULTS)/eco_after.spef
+	for run in "slow func" "fast func" "typical func" "slow shift" "fast shift" "typical shift"; do \
+	    set -- $$run; \
+	    CHECK_CORNER=$$1 CHECK_MODE=$$2 CHECK_ODB=$(PART_RESULTS)/5_4_eco.odb \
+	    CHECK_SPEF=$(PART_RESULTS)/eco_after.spef \
+	    $(PART_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ilv_part/eco_check.tcl RUN_LOG_NAME_STEM=5_5_eco_check_$$1_$$2 \
+	        > $(PART_REPORTS)/eco_check_$$1_$$2.log 2>&1 || exit 1; \
+	    grep -q '^complete$$' $(PART_REPORTS)/eco_check_$$1_$$2.log || exit 1; \
+	    grep '^RESULT ' $(PART_REPORTS)/eco_check_$$1_$$2.log >> $(PART_REPORTS)/eco_check.rpt; \
+	done
+	drc=$(PART_REPORTS)/5_route_drc.rpt; [ -f $(PART_REPORTS)/5_route_drc_eco.rpt ] && drc=$(PART_REPORTS)/5_route_drc_eco.rpt; \
+	router=0; if [ -f $$drc ]; then router=$$(grep -c 'violation type' $$drc || true); fi; \
+	echo "RESULT route all router_violations $$router" >> $(PART_REPORTS)/eco_check.rpt
+	cat $(PART_REPORTS)/eco.rpt $(PART_REPORTS)/eco_check.rpt
+	awk '$$1 != "RESULT" { bad = 1 } \
+	     $$4 ~ /_ps$$/ && $$5 < 0 { bad = 1 } \
+	     $$4 ~ /violations$$/ && $$5 != 0 { bad = 1 } \
+	     END { exit bad }' $(PART_REPORTS)/eco_check.rpt
+	test $$(grep -c '^RESULT ' $(PART_REPORTS)/eco_check.rpt) -eq 25
+	cp $(PART_RESULTS)/5_4_eco.sdc $(PART_RESULTS)/5_route.sdc
+	cp $(PART_RESULTS)/5_4_eco.odb $@
 
 # ----------------------------------------------------------------------------
 # Final database, GDS and reports

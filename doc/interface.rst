@@ -500,22 +500,12 @@ partition's ``clk`` pin (section 2).
 -------------------------------------------------
 
 The budgets are checked against flat timing of both levels with extracted
-parasitics, in which each placement sees its own wires. The worst slack at
-the ports of each placement is listed below for both modes, setup at SS and
-hold at FF. The figures are entered from the flat timing of the final run of
-both levels, and a cell that reads "open" has not been measured yet.
+parasitics, in which each placement sees its own wires and the block's ports
+count from the block's reference register as in its sign-off. The worst
+slack of the paths through the inputs and through the outputs of each
+placement is listed below for both modes, setup at SS and hold at FF, with
+the partition pin at which it occurs. The table is written by ``make
+record-partition_port_slack`` from the sign-off data of both levels of the
+run named in its last column.
 
-.. Figures of the flat per-placement timing of the final run go in this table.
-
-=========  =====  =====================  =====================  =====
-Placement  Mode   Worst setup slack, SS  Worst hold slack, FF   Run
-=========  =====  =====================  =====================  =====
-u_part0    func   open                   open                   open
-u_part0    shift  open                   open                   open
-u_part1    func   open                   open                   open
-u_part1    shift  open                   open                   open
-u_part2    func   open                   open                   open
-u_part2    shift  open                   open                   open
-u_part3    func   open                   open                   open
-u_part3    shift  open                   open                   open
-=========  =====  =====================  =====================  =====
+.. include:: sheets/partition_port_slack.rst

@@ -6,6 +6,8 @@
 # with CHECK_PART_OUT and CHECK_TOP_OUT (each level's sign-off folder), the
 # placed stand-ins CHECK_PART_PLACED and CHECK_TOP_PLACED, and CHECK_STAGE.
 # Prints one line "CHECK flat_timing PASS|FAIL ..." and exits 1 on a fail.
+# The port budgets count from the top level's reference register, picked as
+# the block's sign-off picks it (flat_port_reference in flat_design.tcl).
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
@@ -65,9 +67,11 @@ foreach result $results {
     lassign $result mode corner values
     set setup [dict get $values setup_wns]
     set hold  [dict get $values hold_wns]
-    puts [format "%-6s %-3s setup WNS %8.2f ps TNS %10.2f ps  hold WNS %8.2f ps TNS %10.2f ps%s" \
+    set reference [expr {[dict exists $values reference_mean_ps] ? \
+                             "  reference [dict get $values reference_mean_ps] ps" : ""}]
+    puts [format "%-6s %-3s setup WNS %8.2f ps TNS %10.2f ps  hold WNS %8.2f ps TNS %10.2f ps%s%s" \
               $mode $corner $setup [dict get $values setup_tns] $hold [dict get $values hold_tns] \
-              [expr {[dict get $values parasitics] ? "" : "  (no parasitics)"}]]
+              $reference [expr {[dict get $values parasitics] ? "" : "  (no parasitics)"}]]
     lappend figures "$mode/$corner=$setup/$hold"
     if {$setup < 0} { lappend misses "setup misses in $mode at $corner ($setup ps)" }
     if {$hold < 0}  { lappend misses "hold misses in $mode at $corner ($hold ps)" }

@@ -129,10 +129,13 @@ record-partition_hold_loss:
 
 # Worst setup at SS and hold at FF through the partition's inputs and outputs
 # in each placement, flat, as a table for the interface specification.
-# RECORD_RUN names the run in the table's last column.
+# RECORD_RUN names the run in the table's last column; the table alone goes
+# to RECORD_SHEET, by default the sheet that the interface specification
+# includes.
+RECORD_SHEET ?= doc/sheets/partition_port_slack.rst
 record-partition_port_slack:
 	@mkdir -p $(RECORDS_BUILD)
-	@$(FLAT_ENV) RECORD_RUN=$(RECORD_RUN) timeout 3600 $(STA_CHECK) scripts/records/partition_port_slack.tcl \
+	@$(FLAT_ENV) RECORD_RUN=$(RECORD_RUN) RECORD_SHEET=$(RECORD_SHEET) timeout 3600 $(STA_CHECK) scripts/records/partition_port_slack.tcl \
 	    > $(RECORDS_BUILD)/partition_port_slack.txt 2>&1; status=$$?; \
 	    cat $(RECORDS_BUILD)/partition_port_slack.txt; \
 	    grep -q '^RECORD partition_port_slack complete$$' $(RECORDS_BUILD)/partition_port_slack.txt && exit $$status; exit 1
