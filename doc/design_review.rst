@@ -11,8 +11,8 @@ and read only the requirements and the plan. Each finding below was shown
 with a failing case. A second review of the plan added findings R-1 to R-3.
 Bench runs are named by their plusargs (``+test=NAME``), and ``top`` and
 ``partition`` name the bench. Figures in the status column come from the
-latest runs, R05 for the partition (its layout, rebuilt unchanged in R12)
-and R12 for the top, and each names its run.
+release run R15, which signed off the partition's layout R14 and the top,
+and each names its run.
 
 1 Serious findings
 ==================
@@ -38,7 +38,7 @@ covers each.
      - top ``workload`` (``FIGURE llr_per_cycle`` of 128), top ``headers``
        (differing headers checked frame by frame)
      - covered: 128 LLRs per cycle and a frame latency of 15 cycles in the
-       top bench of sign-off run R12
+       top bench of sign-off run R15
    * - DR-2
      - A 32-bit configuration bus left partition 3 scaling up to 15 beats of
        the next frame with old classes after a full lane-map write.
@@ -65,24 +65,23 @@ covers each.
        grid, so the first cut is 181.44 um.
      - Grid and pin-order check of the four placements
      - covered: own check ``floorplan_top``, seen to fail on an origin half a
-       pitch off and on two swapped pins, passes on the final data of R05
-       and R12
+       pitch off and on two swapped pins, passes on the final data of R15
    * - DR-6
      - The first outline met 53% only before hold buffers and the clock tree.
      - Sized from the routed estimate, derived again from the first routed
        partition.
      - Utilization check on the routed partition
-     - covered: 52.86% routed (R05), outline derived again
-       at freeze
+     - covered: 52.88% routed with the hold ECO's cells (R14, own check
+       ``floorplan_top`` in R15), outline derived again at freeze
    * - DR-7
      - Insertion budgets came to 604 ps with the port's driving cell and the
        late derate.
      - 235 ps for the top and 285 ps for the partition, derated SS figures
        from the clock port, 572 ps in all.
      - Insertion and skew check across both levels at every corner
-     - covered: own check ``insertion`` on the final data of R05 and R12
-       gives 486.8 ps at SS and 323.8 ps at FF against 600 ps, and a skew of
-       89.3 ps at SS and 76.0 ps at FF against 100 ps
+     - covered: own check ``insertion`` on the final data of R15 gives
+       486.9 ps at SS and 326.4 ps at FF against 600 ps, and a skew of
+       95.2 ps at SS and 81.2 ps at FF against 100 ps
 
 2 Lesser findings
 =================
@@ -156,13 +155,15 @@ The findings of the second review are listed below.
        value per corner.
      - sign-off ``sdc`` and ``timing`` checks of the port budgets
      - fixed: the integration notes list the mean arrival of each level at
-       SS, TT and FF, written by ``make views`` from the sign-off runs (R05
-       and R12)
+       SS, TT and FF, written by ``make views`` from the sign-off runs of R15
+       (block 417.2, 318.7 and 262.3 ps; partition 257.4, 197.4 and
+       165.9 ps); flat timing counts the block's ports from the same
+       reference and passes (+3.72 ps setup at SS, +2.98 ps hold at FF)
    * - R-3
      - The top's drop run had no current for the four partitions.
      - The top's run loads each partition with its own run's power, and the
        summed-drop check adds both levels.
      - Summed drop check across both levels
-     - covered: own check ``ir_sum`` on the final data of R05 and R12 gives
-       the top's share at the partitions as 1.214% (VDD) and 1.143% (VSS),
-       within the 1.5% of DR-9, and sums of 1.618% and 1.591% against 3%
+     - covered: own check ``ir_sum`` on the final data of R15 gives the
+       top's share at the partitions as 1.213% (VDD) and 1.144% (VSS),
+       within the 1.5% of DR-9, and sums of 1.617% and 1.591% against 3%

@@ -37,7 +37,10 @@ of ``clk`` at the block's registers. The demapper's launching registers and
 the decoders' capturing registers must be clocked at that arrival, within
 30 ps, at every corner. The clock tree inside the block is built to the
 insertion budgets of the design specification (572 ps at SS, against a limit
-of 600 ps).
+of 600 ps). Across both levels, the release run R15 measured an insertion of
+486.9 ps at SS and 326.4 ps at FF from the ``clk`` port, with a skew of
+95.2 ps at SS and 81.2 ps at FF (own check ``insertion``, flat, with every
+register of both levels), against 600 ps and 100 ps.
 
 The mean arrival of each level at each corner is listed below, from the whole
 sign-off run named in each row. The block's figure counts the top's own
@@ -53,8 +56,7 @@ from the flow's final timing report of the same top database.
 .. include:: sheets/clock_pins.rst
 
 Both tables are written by ``make views`` from the sign-off reports and are
-not typed by hand. They show runs R05 (partition) and R10 (top) until the
-release run writes them again.
+not typed by hand. They show the release run R15 (partition layout R14).
 
 3 Test
 ======
@@ -64,15 +66,26 @@ the partitions (partition P holds chains 4P to 4P+3) and chains 16 to 19 in
 the spine. The flip-flops are ``SDFH`` cells, whose only output is inverted,
 so a chain inverts the data shifted through it on every flip-flop. In shift
 mode the clock runs at 10 ns, ``scan_en`` is held high and every clock gate is
-open. The chain lengths on the final netlists of run R10 (the project's own
-check ``scan``) are listed below.
+open. The chain lengths on the final netlists of run R15 (the project's own
+check ``scan``, which shifts a pattern through every chain of both final
+netlists in simulation) are listed below.
 
 ============  ===============  =======================
 Chains        Level            Flip-flops per chain
 ============  ===============  =======================
 0 to 15       partitions       908
-16 to 19      spine            896
+16 to 19      spine            953
 ============  ===============  =======================
+
+The shift procedure is: stop the functional clock, set ``scan_en`` high and
+wait for it to settle, shift 953 cycles at 10 ns (the longest chain), set
+``scan_en`` low and wait again before the capture cycle. ``scan_en`` is timed
+in the ``shift`` mode at both levels, held to the 10 ns clock with the 2 ns
+port budget. In R15 it reaches the last scan enable pin 1,063.1 ps after the
+port at SS (slew at most 222.8 ps) and the partitions' ``scan_en`` pins
+within 603 ps, so one shift cycle is ample for it to settle. The tester must
+hold ``scan_en`` stable for one full shift cycle on each side of a capture
+cycle; in ``func`` mode it is held low.
 
 4 Hand-off views
 ================
@@ -168,3 +181,39 @@ Each SRAM counts as 5 mW on top of its Liberty power, 160 mW for the block's
 32 SRAMs. Supply enters on M9 from the chip's micro-bump array, one bump per
 rail every 40 um, with VDD and VSS offset by 20 um. The static drop limit of
 3% is shared equally between the top grid and the partitions' grids.
+
+The figures of the release run R15 at TT on the workload are listed below.
+Each rests on the SRAMs' typical-only power view and the 5 mW allowance, and
+is an estimate.
+
+====================  =============  ==========================================
+Figure                Value          Source
+====================  =============  ==========================================
+block power           338.3 mW       sign-off ``power`` of ``ruyigi_ilv``
+partition power       79.5 mW each   sign-off ``power`` of ``ilv_part``
+block supply current  about 483 mA   338.3 mW at 0.7 V, each rail
+top drop at the       1.213% VDD,    sign-off ``ir`` of ``ruyigi_ilv``
+partitions            1.144% VSS
+partition drop        0.404% VDD,    sign-off ``ir`` of ``ilv_part``
+                      0.447% VSS
+summed drop           1.617% VDD,    own check ``ir_sum`` (limit 3%, 1.5% a
+                      1.591% VSS     level)
+====================  =============  ==========================================
+
+The drop maps of both levels are in ``runs/pictures`` (``*_ir_VDD.png`` and
+``*_ir_VSS.png``).
+
+6 Known limitations
+===================
+
+- Timing margins are small: block setup +4.49 ps at SS and hold +2.98 ps at
+  FF, partition setup +2.07 ps at SS, skew across both levels 95.2 ps at SS
+  against 100 ps. A neighbour whose port registers stray from the published
+  mean arrival by more than the 30 ps of section 2 eats into them.
+- The SRAMs have a typical-only timing and power view; every path and power
+  figure through them is an estimate, with a 10% derate at every corner.
+- The kit has no LVS deck and no antenna rules: sign-off traced the GDS's
+  metal and vias to the cells' pins without extracting devices, and judged
+  no antenna rule.
+- The kit's extraction rules have one corner, so the three SPEF files of a
+  level are equal.

@@ -303,12 +303,18 @@ partition's supply pins with the partition's own power.
 
 The top's port budgets and both clocks' periods and uncertainty are the
 specification's (27 ps setup, 8 ps hold). Port delays count from the mean
-arrival of ``clk`` at the block's registers. The partition's budgets are
+arrival of ``clk`` at the block's registers: for the block, the registers of
+its top level, since the partitions are hardened blocks with their own
+reference; flat timing across both levels counts from the same register.
+The partition's budgets are
 derived from its four placements, and one set covers all of them: its
 ``sp_*`` inputs come from relay registers beside its pins, and its ``dec_*``
 outputs reach the die edge through a short strip. Its ``sp_*`` inputs carry
 their hold margin inside the partition, so no placement needs hold buffers in
-the spine.
+the spine. Flat timing reads hold inside a placement a little worse than the
+partition alone, and the route's extraction reads it worse than the global
+route's estimate, so the partition's flow repairs hold once more on its
+extracted route, to 8 ps at FF.
 
 LVT is the main flavour and gives the flip-flops and the clock tree. SLVT is
 used only on paths that need it, at most 25% of the cells of each level. RVT

@@ -164,3 +164,23 @@ figure that the stage does not give.
      - 0 (drc)
      - 29,784
      - records/r13_release_steps.log
+   * - R14
+     - ilv_part
+     - rebuilt from RTL on an empty build folder; hold ECO on the extracted route (35 delay cells, 0 router violations); whole sign-off run inside R15, SIGNOFF PASS (recorded), and ``--release`` SIGNOFF PASS
+     - +2.07
+     - 0
+     - +8.64
+     - \-
+     - 0 (router), 0 (drc)
+     - 29,551
+     - records/r14_part_hold_eco.rst
+   * - R15
+     - both levels
+     - release run ``make signoff`` at dcd65ef: top rebuilt from placement on R14's views, routed (1 router miss), ECO (0 router violations), GDS; SIGNOFF PASS at ilv_part and ruyigi_ilv (recorded); every own check PASS
+     - +4.49 (+7.5 at global route)
+     - 0
+     - +2.98
+     - \-
+     - 0 (router), 0 (drc)
+     - 29,463
+     - records/r15_release.rst

@@ -7,48 +7,58 @@ slot type, and interleaves them through 32 single-port SRAMs into four streams
 of 32 four-bit LLRs for the LDPC decoders. The top level `ruyigi_ilv` holds the
 spine and four placements of the hardened partition `ilv_part`.
 
-![Ruyigi-ILV routed, four partitions around the spine (run R12)](runs/pictures/ruyigi_ilv_route.png)
+<img src="runs/pictures/ruyigi_ilv_route.png" alt="Ruyigi-ILV routed: four partitions around the spine (run R15)" width="320">
 
-**Status: both levels SIGNOFF PASS, own check `flat_timing` open.** The release run R13 (`make signoff` at commit `d02d1db`, reusing every flow stage from the build cache; step times in `runs/records/r13_release_steps.log`) gave SIGNOFF PASS at `ilv_part` (28 checks) and at `ruyigi_ilv` (31 checks, record written), and failed only on the project's own checks, where `flat_timing` fails as below. The block is therefore not signed off. The partition `ilv_part` gives SIGNOFF PASS in
-its whole run (R05's layout, rebuilt from its floorplan in R12 with
-identical views). The top level `ruyigi_ilv` was rebuilt in R12 after the
-spine's rotation select and noise indices were registered a cycle early
-(design specification, sections 2 and 11). Its whole sign-off run, on the
-R12 database through a configuration copy that names that database, passed
-every design check: setup, hold, slew, clocks, drc, routing, lvs, ir, power,
-equivalence, bench and mutants. It ended FAIL only on `levels` (the
-partition's report then held the FAIL of its `record` check, renewed since),
-on `record` (the copy's name has no row) and on one planted fault that the
-copy could not carry. The project's own check `flat_timing` fails (setup
--14.14 ps at SS on input-port paths, hold -0.18 ps at FF inside a
-partition); the other own checks pass. Figures below come from the runs
-named in the table (`runs/runs.rst`), R12 at commit `f46d8ca` with the ECO's
-check split out afterwards.
+*The released top level, routed (run R15): the spine in the middle, the four
+placements of `ilv_part` around it, the demapper ports at the foot.*
+
+## Release 1.0
+
+**Status: both levels SIGNOFF PASS, every own check PASS.** Release 1.0 is
+the tag `v1.0`. Its design, constraints and flow are those of commit
+`dcd65ef`, at which the release run R15 (`make signoff`) was made; the commits
+after it add only records, pictures, generated sheets and documents, none of
+which a flow stage reads. R15 gave SIGNOFF PASS at `ilv_part` (28 checks) and
+at `ruyigi_ilv` (31 checks), both recorded in `runs/signoff.csv`, and every
+own check of the project passed (`latency`, `xcheck`, `floorplan_top`,
+`slvt`, `insertion`, `flat_timing`, `ir_sum`, `scan`). `signoff run --release`
+on the same data gave SIGNOFF PASS at `ilv_part`; the block's `--release`
+run had not finished at this commit.
+The build folder began the session empty; the partition's stages were built
+earlier in the same session from the same inputs and found in the cache by
+content, and every top stage from placement on ran inside the release run
+(`runs/records/r15_release.rst`, step times in
+`runs/records/r15_release_steps.log`). `signoff/pending` is empty.
 
 ## Targets and results
 
-The targets of the specification are listed against the latest measured
-figure and the run that gave it.
+The targets of the specification are listed against the figure measured in
+the release run R15 at commit `dcd65ef` (the partition's layout is R14,
+signed off inside R15).
 
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 914 ps | 0 ps | partition +2.1 ps; top +19.0 ps (func), +6,855 ps (shift) | R05, R12 | met |
-| Hold at FF | 0 ps | partition +0.5 ps; top +4.1 ps | R05, R12 | met |
-| Flat setup and hold across both levels | 0 ps | setup -14.14 ps at SS (func), hold -0.18 ps at FF (func and shift) | own check `flat_timing` on R12 | open |
-| Throughput | 128 LLRs per cycle | 128 | bench `workload` | met |
-| Frame latency | at most 48 cycles | 15 (CT_DEPTH 8) | bench `workload` | met |
-| Latency to the far partition's input register | at most 5 cycles | 4 | own check `latency` | met |
-| Clock insertion | at most 600 ps | both levels 486.8 ps at SS, 323.8 ps at FF | own check `insertion` on R12 | met |
-| Skew | at most 100 ps | both levels 89.3 ps at SS, 76.0 ps at FF | own check `insertion` on R12 | met |
-| Utilization per partition | 53% | 52.86% routed | R05 | met |
-| Channel between partitions | at most 12 um | 8.64 um | own check `floorplan_top` on R12 | met |
-| Outline | 19,126 um2 (partition), 105,480 um2 (block) | 19,125 um2, 105,480 um2 | R05, R12 | met |
-| SLVT share | at most 25% of cells | partition 19.75%, spine 0%, block 15.77% | own check `slvt` on R12 | met |
-| Static IR drop | at most 3% per rail, 1.5% for the top (DR-9) | partition 0.40% VDD, 0.45% VSS; top 1.22% VDD, 1.14% VSS | R05, R12 | met |
-| Power at TT, workload | none stated | 338.6 mW (each partition 79.5 mW) | R12 (sign-off `power`) | reported |
-| Slew, capacitance, fanout | Liberty limits | clean at both levels | R05, R12 | met |
-| Scan enable at SS | within a 10 ns shift cycle | worst arrival 955 ps from the port at global route (R10: 2,701 ps) | R12, flow report | met |
-| Function, coverage, mutants | sign-off bars | 100% lines and branches; mutants pass at both levels | R12, CI | met |
+| Setup at SS 0.63 V 100 C, 914 ps | 0 ps | partition +2.07 ps; top +4.49 ps (func), +6,781.6 ps (shift) | R15 sign-off | met |
+| Hold at FF | 0 ps | partition +8.64 ps; top +2.98 ps | R15 sign-off | met |
+| Flat setup and hold across both levels | 0 ps | setup +3.72 ps at SS, hold +2.98 ps at FF, every mode and corner | own check `flat_timing`, R15 | met |
+| Throughput | 128 LLRs per cycle | 128 | bench `workload`, R15 | met |
+| Frame latency | at most 48 cycles | 15 (CT_DEPTH 8) | bench `workload`, R15 | met |
+| Latency to the far partition's input register | at most 5 cycles | 4 | own check `latency`, R15 | met |
+| Clock insertion | at most 600 ps | both levels 486.9 ps at SS, 326.4 ps at FF | own check `insertion`, R15 | met |
+| Skew | at most 100 ps | both levels 95.2 ps at SS, 81.2 ps at FF | own check `insertion`, R15 | met |
+| Utilization per partition | 53% | 52.88% routed | R15 (`floorplan_top`) | met |
+| Channel between partitions | at most 12 um | 8.64 um | own check `floorplan_top`, R15 | met |
+| Outline | 19,126 um2 (partition), 105,480 um2 (block) | 19,125 um2, 105,480 um2 | R15 sign-off | met |
+| SLVT share | at most 25% of cells | partition 19.73%, spine 0%, block 15.79% | own check `slvt`, R15 | met |
+| Static IR drop | at most 3% per rail, 1.5% for the top (DR-9) | partition 0.40% VDD, 0.45% VSS; top 1.213% VDD, 1.144% VSS at the partitions; sums 1.617% and 1.591% | R15 sign-off, own check `ir_sum` | met |
+| Power at TT, workload | none stated | 338.3 mW (each partition 79.5 mW; SRAMs counted at 5 mW each on top of Liberty, an estimate) | R15 sign-off `power` | reported |
+| Slew, capacitance, fanout | Liberty limits | clean at both levels | R15 sign-off | met |
+| Scan enable at SS | within a 10 ns shift cycle | worst arrival 1,063.1 ps from the port, slew 222.8 ps | R15, flow report `scan_enable.rpt` | met |
+| Function, coverage, mutants | sign-off bars | 100% lines and branches; mutants pass at both levels (partition 96.7% with one equivalent survivor) | R15 sign-off | met |
+| Cells | about 115,000 | 115,474 logic cells across both levels in sign-off; placed 29,463 top and 4 x 29,551 | R15 | reported |
+
+Figures through the SRAMs rest on their typical-only timing views and are
+estimates (10% derate at every corner).
 
 ## Use
 
@@ -89,50 +99,39 @@ platform of the flow scripts.
 | `doc/` | design specification, interface specification, design review, integration notes |
 | `runs/` | table of runs, run records, pictures |
 
-## Open items
+## Open items and known weaknesses
 
-The open items of sign-off stand in `signoff/pending`, each with its figure.
-Beyond those, the following are known.
+Nothing stands in `signoff/pending`. The following are known.
 
-- The whole sign-off run of R12 used a copy of the top's configuration that
-  names the R12 database, because the ECO stage was rerun from the
-  committed flow at the same time. The release run (`make signoff`) signs
-  off the database that the committed flow writes, and records both levels.
-- `flat_timing` fails in two places. Input-port paths (`dm_cfg` to the
-  clock gate of `u_in/u_gate_noise`, -14.14 ps; `rst_n` to the rotation
-  copies, -5.4 ps) read their input delay from the mean arrival over every
-  register of both levels (459.6 ps at SS), where the top's own analysis
-  counts from the spine's registers and gives +19.0 ps. And hold inside
-  `u_part1` (`u_scl/scl_llr[8]` to `u_out.dec_llr[15]`) reads -0.18 ps flat
-  at FF against +0.5 ps in the partition alone, as the partition's clock
-  pin sees the top's trunk slew. The cure is hold margin inside the
-  partition (about 6 ps) and one reference arrival for the port budgets in
-  both analyses; either needs the partition and the top to be built again.
-- The ECO's own session timed three corners at once and read R12's route
-  3.1 ps short of hold at FF, where the fast corner alone reads +4.1 ps
-  (OpenSTA mixes the corners' clock latencies). The check now runs one
-  corner a session (`flow/ruyigi_ilv/eco_check.tcl`). The ECO's repairs
-  still run in the three-corner session, so they may add hold cells that a
-  single corner would not ask for (144 delay cells at partition inputs in
-  R12, against 13 at global route).
-- The route stage left one router violation (M5 spacing of
-  `clock_part_repeater_2_net` at `u_part0`'s clock pin, as in R09), which
-  makes the ECO route every signal net again (about 50 minutes); the trunk
-  rule on the last segment to a partition's clock pin is the cause.
+- Margins are thin: top setup +4.49 ps at SS (worst path `dm_cfg` to the
+  clock gate of `u_in/u_gate_noise`, which carries a hold buffer of 117 ps
+  at the input), top hold +2.98 ps at FF, partition setup +2.07 ps at SS,
+  skew across both levels 95.2 ps at SS against 100 ps. The top's global
+  route read +7.5 ps at SS, short of the +30 ps the closure plan asked for
+  before detailed routing; the ECO on the extraction closed it.
+- The top's route stage leaves one router violation (M5 spacing of
+  `clock_part_repeater_2_net` at `u_part0`'s clock pin, in R09, R12 and
+  R15), caused by the trunk rule on the last segment to a partition's clock
+  pin. The ECO takes the rule off that net and routes every signal net
+  again (about 50 minutes), which ends with no violation.
+- The top's ECO session times three corners at once, where OpenSTA mixes
+  the corners' clock latencies (it read R15's route -2.1 ps at FF, the fast
+  corner alone +1.1 ps, sign-off +2.98 ps). Its route passes on only after
+  each corner is timed alone (`flow/ruyigi_ilv/eco_check.tcl`).
+- The partition's hold ECO repairs against the flow's extraction (OpenRCX),
+  not sign-off's; the two agreed within 0.1 ps on R14 (+8.6 ps at FF).
 - The partition's scan-enable budget in shift (5.5 ns) counts on the top's
-  flow bound of 3,330 ps from the port; R12's tree arrives within 955 ps at
-  global route.
-- The gate-level runs of R06 failed because Verilator 5.046 did not
-  re-evaluate a gate whose inputs only the bench's class wrote through the
-  interface; the bench now drives the design from module variables, and
-  turns the design's assertions on at the end of the first reset (R07).
+  flow bound of 3,330 ps from the port; R15's tree reaches the partitions'
+  pins within 603 ps.
 - The checks `ir_sum`, `insertion` and `flat_timing` read data that a
   fault's copy of the project does not hold, so their bad inputs in
   `tests/faults/` are run by hand (`make check-NAME` with `PART_OUT` or
   `TOP_OUT` on the tampered copy); the other own checks are planted as
   `[[fault]]` entries of the top's sign-off configuration. The package check
-  (`make check-package`) and `scripts/records/rotation_equiv.sh` were each
-  seen to fail on a bad input by hand.
+  (`make check-package`), `scripts/records/rotation_equiv.sh`,
+  `scripts/records/flat_paths.py`, the flat check's reading of the reference
+  line of the constraints and the partition ECO's pass gate were each seen
+  to fail on a bad input by hand.
 - The equivalence of the rotation change to the previous RTL is proved over
   bounded runs (40 half-cycles for the input stage, 8 for the rotator and
   the header lookup), not by induction; the benches and sign-off's own
@@ -142,6 +141,8 @@ Beyond those, the following are known.
   the top's LVS covers.
 - The lost reset of the corner turn's fill pointer is an equivalent mutant:
   the two tiles are used symmetrically, and reset clears the emission state.
-- A bank-schedule assertion fired at time zero from an all-ones start, before
-  any reset; the bench now holds the design's assertions off until the first
-  reset has ended, and the RTL is unchanged.
+- The ASAP7 kit has no LVS deck and no antenna rules: sign-off traced the
+  GDS's metal and vias to the cells' pins without extracting devices, and
+  judged no antenna rule.
+- The SRAMs' timing and power views are typical only; every figure through
+  them is an estimate.
