@@ -130,9 +130,10 @@ timing figure through them is an estimate, covered by their 10% derate.
 The files of the package are listed below with the run and the commit that
 made each of them. The table is written by ``make views`` from the package
 itself. The release run names its runs, as in ``make views
-VIEWS_PART_RUN=R05 VIEWS_TOP_RUN=R10``, and the commit defaults to the
-checkout's, marked ``+changes`` when the checkout holds uncommitted changes.
-The rows below show runs R05 and R10 and will be replaced by the release run.
+VIEWS_PART_RUN=R14 VIEWS_TOP_RUN=R15``, and the commit defaults to the
+checkout's, marked ``+changes`` when the checkout holds uncommitted changes;
+the rows below name commit ``dcd65ef``, at which the release run R15 made
+the data, given on the command line.
 
 .. include:: sheets/views.rst
 
@@ -148,8 +149,10 @@ package whose block LEF lacks the pin ``dec3_llr[5]``
 (``tests/faults/package_lef_pin_dropped.py``).
 
 Read in OpenSTA with the netlist and the slow SPEF of the package, the
-``func`` constraint files of R05 and R10 give the worst setup slack of the
-sign-off runs at SS, +2.1 ps for the partition and -31.6 ps for the top.
+``func`` constraint files of R05 and R10 gave the worst setup slack of those
+sign-off runs at SS (+2.1 ps for the partition, -31.6 ps for the top). That
+reading was not repeated on the R14 and R15 package; ``make check-package``
+was.
 
 4.2 Sheets
 ----------

@@ -509,3 +509,10 @@ record-partition_port_slack`` from the sign-off data of both levels of the
 run named in its last column.
 
 .. include:: sheets/partition_port_slack.rst
+
+In ``func`` the block holds ``scan_en`` low, so the partitions' ``scan_en``
+inputs are untimed there and are timed in ``shift``. Every slack in the
+table is positive; the smallest are the hold slacks of the ``sp_llr``
+inputs (5.45 ps in ``u_part1``), which the top's delay cells at the
+partition inputs and the partition's own hold margin share.
+
