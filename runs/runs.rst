@@ -176,7 +176,7 @@ figure that the stage does not give.
      - records/r14_part_hold_eco.rst
    * - R15
      - both levels
-     - release run ``make signoff`` at dcd65ef: top rebuilt from placement on R14's views, routed (1 router miss), ECO (0 router violations), GDS; SIGNOFF PASS at ilv_part and ruyigi_ilv (recorded); every own check PASS
+     - release run ``make signoff`` at dcd65ef: top rebuilt from placement on R14's views, routed (1 router miss), ECO (0 router violations), GDS; SIGNOFF PASS at ilv_part and ruyigi_ilv (recorded); every own check PASS; ``signoff run --release`` on the same data SIGNOFF PASS at both levels
      - +4.49 (+7.5 at global route)
      - 0
      - +2.98

@@ -102,3 +102,11 @@ Hold delay cells
 The top's ECO added 35 delay cells at partition inputs (R10: 229, R12: 144)
 and 30 further hold buffers; the partition's ECO added 35 delay cells inside
 the partition (none before R14).
+
+Release bars
+============
+
+``signoff run signoff/NAME.toml --release`` on the same data, each in a
+folder of its own (``build/signoff_release``): ``ilv_part`` SIGNOFF PASS (29
+checks, its record compared with the row that R15 wrote), ``ruyigi_ilv``
+SIGNOFF PASS (32 checks, record compared). ``signoff/pending`` was empty.

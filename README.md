@@ -22,8 +22,8 @@ which a flow stage reads. R15 gave SIGNOFF PASS at `ilv_part` (28 checks) and
 at `ruyigi_ilv` (31 checks), both recorded in `runs/signoff.csv`, and every
 own check of the project passed (`latency`, `xcheck`, `floorplan_top`,
 `slvt`, `insertion`, `flat_timing`, `ir_sum`, `scan`). `signoff run --release`
-on the same data gave SIGNOFF PASS at `ilv_part`; the block's `--release`
-run had not finished at this commit.
+on the same data gave SIGNOFF PASS at `ilv_part` (29 checks) and at
+`ruyigi_ilv` (32 checks, the record compared with `runs/signoff.csv`).
 The build folder began the session empty; the partition's stages were built
 earlier in the same session from the same inputs and found in the cache by
 content, and every top stage from placement on ran inside the release run
@@ -71,6 +71,7 @@ platform of the flow scripts.
 |---|---|
 | `make ci` | the test command: the checks of every change (also `.ci/run`) |
 | `make part-place`, `make part-report` | partition synthesized and placed, with reports |
+| `make part-final` | partition routed to GDS; its route passes through a hold ECO on its extraction and a check of every corner and mode, each timed alone |
 | `make part-views` | partition abstract and one timing model per corner |
 | `make part-publish` | copies the partition's views to `views/ilv_part/`, which the top is built from |
 | `make top-place`, `make top-final` | top level placed, or routed to GDS, on the partition's views |
