@@ -15,8 +15,8 @@ placements of `ilv_part` around it, the demapper ports at the foot.*
 ## Release 1.0
 
 **Status: both levels SIGNOFF PASS, every own check PASS.** Release 1.0 is
-the tag `v1.0`. Its design, constraints and flow are those of commit
-`dcd65ef`, at which the release run R15 (`make signoff`) was made; the commits
+commit `3437b76` (tag `v1.0`); later commits change only this README's
+wording. Its design, constraints and flow are those of commit `dcd65ef`, at which the release run R15 (`make signoff`) was made; the commits
 after it add only records, pictures, generated sheets and documents, none of
 which a flow stage reads. R15 gave SIGNOFF PASS at `ilv_part` (28 checks) and
 at `ruyigi_ilv` (31 checks), both recorded in `runs/signoff.csv`, and every
