@@ -167,3 +167,69 @@ The findings of the second review are listed below.
      - covered: own check ``ir_sum`` on the final data of R15 gives the
        top's share at the partitions as 1.213% (VDD) and 1.144% (VSS),
        within the 1.5% of DR-9, and sums of 1.617% and 1.591% against 3%
+
+4 Review of the read-back change (release 1.1)
+==============================================
+
+The read-back of FORMAT and TABLE (interface specification, sections 3 and
+4.3) was reviewed before its RTL patch was written, by a reviewer who had not
+written the change and read only the requirements and the change's
+specification. The findings are listed below with the fix and the test that
+covers each. The status column is filled from the bench runs of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 24 16
+
+   * - ID
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - RB-1 (serious)
+     - A driver told that a read is answered whether a frame is open or not
+       reads all 64 entries during back-to-back traffic. Each read takes a
+       data beat's input cycle, so the frame spans 576 cycles, every decoder
+       idles for 64 cycles, and the demapper, with one spare cycle in about
+       4,376, must hold 64 beats for about 280,000 cycles.
+     - The specification states that every configuration beat takes a data
+       beat's cycle, and that reads in sustained traffic must use cycles that
+       the demapper leaves idle. The integration notes repeat it.
+     - top ``readback`` (reads inside open frames and between back-to-back
+       frames, checked against the model; the workload run unchanged)
+     - open until the runs of 1.1
+   * - RB-2
+     - A read of FORMAT and a read of TABLE[0] with equal values both give
+       0xC053. A consumer that pairs answers with reads by counting words
+       mistakes one for the other across a reset cycle, which gives no word.
+     - No change to the word, whose 16 bits are all used. The specification
+       states that every status word is matched to its beat by the fixed
+       two-cycle latency, which tells the two reads apart in every case.
+     - top ``readback`` (FORMAT and TABLE[0] read in adjacent cycles, and a
+       read in a reset cycle)
+     - open until the runs of 1.1
+   * - RB-3
+     - After reset and an applied format write of 0x31, the text gave both
+       0x31 and 0x53 for the next read. A write rejected in an open frame was
+       said to be held by a later read.
+     - FORMAT reads 0x53 after reset only until the next applied format
+       write. A read holds every applied write, and never a rejected one.
+     - top ``readback`` (read after a format write that follows reset, read
+       after a rejected write)
+     - open until the runs of 1.1
+   * - RB-4
+     - A scan shift opens every clock gate and overwrites TABLE, while the
+       text said TABLE keeps its value until written.
+     - The specification states that a scan shift leaves FORMAT, LANEMAP and
+       TABLE undefined, that reset restores FORMAT, and that the others must
+       be written again.
+     - top ``reset`` (the bench treats TABLE as unknown after a shift)
+     - open until the runs of 1.1
+   * - RB-5
+     - A read of a never-written entry after the first reset gives
+       {2'b11, index, 8'hxx}. The text did not say which bits a bench may
+       skip, nor whether the four-state check counts them.
+     - Bits [7:0] of such a word are undefined, and its type, index and
+       ``st_valid`` are exact.
+     - top ``readback``; own check ``xcheck`` (reads after reset)
+     - open until the runs of 1.1

@@ -209,17 +209,31 @@ fields are listed below.
 ==============  ===============================================================
 Field           Meaning
 ==============  ===============================================================
-dm_llr[3:0]     opcode: 1 format, 2 lane map, 3 scale table
+dm_llr[3:0]     opcode: 1 write FORMAT, 2 write LANEMAP, 3 write TABLE,
+                4 read FORMAT, 5 read TABLE
 dm_llr[7:4]     argument: lane group (opcode 2), table block in [5:4] (opcode 3)
 dm_llr[15:8]    format: LEN0 - 1 in [11:8], LEN1 - 1 in [15:12] (opcode 1)
+dm_llr[13:8]    table index i (opcode 5)
 dm_llr[127:64]  lane-map entry of the group (opcode 2)
 dm_llr[191:64]  16 table entries (opcode 3)
 ==============  ===============================================================
 
-Bits that a given opcode does not name are ignored. A configuration beat is
-applied only when no frame is open. While a frame is open it is rejected and
-has no effect. An opcode other than 1, 2 or 3 has no effect. Every
+Bits that a given opcode does not name are ignored. A write (opcodes 1 to 3)
+is applied only when no frame is open. While a frame is open it is rejected
+and has no effect. A read (opcodes 4 and 5) never changes a register or the
+state of a frame, and is answered in the same way whether a frame is open or
+not. Opcodes 0 and 6 to 15 are unknown and have no effect. Every
 configuration beat, applied or not, gives exactly one status word.
+
+Every configuration beat, a read included, takes the input cycle of a data
+beat. A read inside an open frame therefore delays the rest of the frame by
+one cycle, and with frames back to back every decoder idles for one cycle.
+The demapper's beat rate (140 GBd over 128) leaves one spare cycle in about
+4,376, so in sustained traffic reads must use cycles that the demapper would
+leave idle. They are meant for set-up and for gaps in the stream.
+
+The reads were added in release 1.1. In release 1.0, opcodes 4 and 5 are
+unknown opcodes like 6 to 15.
 
 3.2 Registers
 -------------
@@ -241,6 +255,12 @@ A scale-table write with block b writes TABLE[16b + e] from
 ``dm_llr[64+8e+7:64+8e]`` for e = 0 to 15. A lane-map write of group g
 replaces LANEMAP[g] in every partition.
 
+FORMAT and every TABLE entry can be read back (section 4.3). The lane maps
+are held in the partitions and stay write-only in release 1.1. A read of
+TABLE[i] that was not written since power-up or since the last scan shift
+gives a read-back word whose bits [7:0] are undefined (unknown in
+simulation). Its type, index and ``st_valid`` are exact.
+
 3.3 Order of configuration and data
 -----------------------------------
 
@@ -255,6 +275,12 @@ Configuration and data act in the order in which they arrive at the ports.
 - The 16 class scales of a frame are looked up once, from its own
   ``dm_noise`` and the table as it stood when its ``dm_sof`` beat arrived,
   and they hold for the whole frame.
+- A read returns the register as it stands after every applied write that
+  arrived before it, so a read in the cycle after a write returns the
+  written value. A rejected write never changes what a read returns.
+- After reset, and until the next applied format write, a read of FORMAT
+  returns 0x53. A read of TABLE[i] after reset returns the value written
+  before the reset.
 
 4 Status stream
 ===============
@@ -263,8 +289,14 @@ Every configuration beat and every data beat with a fault gives one status
 word. It appears on ``st_data`` with ``st_valid`` high exactly two cycles after
 the beat's cycle. No beat gives more than one word, so at most one word falls
 due in any cycle. The status stream has no ready and cannot be stalled.
+Bits [15:14] give the type of the word, and a word belongs to the beat two
+cycles before it.
 
-The fields of a configuration answer are listed below.
+4.1 Configuration answer
+------------------------
+
+A write (opcodes 1 to 3) and an unknown opcode are answered with a
+configuration answer. Its fields are listed below.
 
 ==============  =============================================================
 Field           Meaning
@@ -281,6 +313,9 @@ st_data[3:0]    opcode, ``dm_llr[3:0]`` of the beat
 A beat with an unknown opcode while a frame is open has both bit 10 and bit 9
 set. Bit 8 is set only when the write took effect.
 
+4.2 Data-fault word
+-------------------
+
 The fields of a data-fault word are listed below.
 
 ==============  =============================================================
@@ -295,6 +330,31 @@ st_data[2]      pattern fault
 st_data[1]      outside frame
 st_data[0]      early start
 ==============  =============================================================
+
+4.3 Read-back word
+------------------
+
+A read (opcodes 4 and 5, release 1.1) is answered with a read-back word.
+Its fields are listed below.
+
+==============  =============================================================
+Field           Meaning
+==============  =============================================================
+st_data[15:14]  2'b11, read-back
+st_data[13:8]   table index i, ``dm_llr[13:8]`` of the beat (opcode 5), or
+                zero (opcode 4)
+st_data[7:0]    TABLE[i] (opcode 5) or FORMAT (opcode 4)
+==============  =============================================================
+
+The value holds every applied write that arrived before the read (section
+3.3). A read in a reset cycle is ignored like any other beat (section 7). The
+word is the same whether a frame is open or not, and the bits of ``dm_llr``
+that the opcode does not name are ignored. A read of FORMAT and a read of
+TABLE[0] with equal values give equal words. The consumer must match every
+status word to its beat by the fixed latency of two cycles, not by counting
+words, because a beat in a reset cycle gives none.
+
+In release 1.0 the type 2'b11 is unused and ``st_data[13]`` is always zero.
 
 5 Scaling
 =========
@@ -408,6 +468,10 @@ After a reset cycle:
 - FORMAT is 0x53 and the pattern check is not anchored;
 - LANEMAP and TABLE keep their contents, and the class scales of the frame
   that was open are lost with it.
+
+A scan shift opens every clock gate and leaves FORMAT, LANEMAP and TABLE
+undefined. Reset restores FORMAT, and LANEMAP and TABLE must be written again
+before the next frame.
 
 Outputs that were already under way run on for a fixed time. Status words due
 for beats before the first reset cycle still appear. Decoder outputs run on
