@@ -412,3 +412,4 @@ FORCE:
 -include flow/ruyigi_ilv/rules.mk
 -include scripts/checks/rules.mk
 -include scripts/sheets/rules.mk
+-include flow/readback/rules.mk

@@ -4,7 +4,8 @@
 # ============================================================================
 #
 # scripts/sim.sh BENCH [+plusargs ...], with BENCH ruyigi_ilv_tb or ilv_part_tb.
-# ILV_PKG replaces rtl/ilv_pkg.sv and SIM_DIR the build folder.
+# ILV_PKG replaces rtl/ilv_pkg.sv, SIM_SRC the folder that holds rtl/ and tb/
+# (a patched copy), and SIM_DIR the build folder.
 
 set -euo pipefail
 
@@ -27,11 +28,12 @@ case $bench in
   *)             echo "sim.sh: unknown bench $bench" >&2; exit 2 ;;
 esac
 
-files=("${ILV_PKG:-rtl/ilv_pkg.sv}")
+src=${SIM_SRC:-.}
+files=("${ILV_PKG:-$src/rtl/ilv_pkg.sv}")
 for module in "${modules[@]}"; do
-  files+=("rtl/$module.sv")
+  files+=("$src/rtl/$module.sv")
 done
-files+=(tb/cells/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv tb/ilv_model_pkg.sv "tb/$bench.sv")
+files+=("$src/tb/cells/fakeram_256x64.sv" "$src/tb/cells/ICGx1_ASAP7_75t_L.sv" "$src/tb/ilv_model_pkg.sv" "$src/tb/$bench.sv")
 
 for file in "${files[@]}"; do
   if [[ ! -f $file ]]; then
