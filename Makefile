@@ -19,14 +19,13 @@ ci:
 # ----------------------------------------------------------------------------
 # Release run
 # ----------------------------------------------------------------------------
-# Both levels from the checkout to GDS, the sign-off of each level and the
-# project's own checks. Every step runs whatever the one before gave, and
-# the target fails if any failed. The top is built from the committed views,
-# which the top's sign-off compares with the ones just built. The
-# partition's sign-off runs beside the top's flow and ends before the top's
-# sign-off starts, and each sign-off run records its figures in
-# runs/signoff.csv. Each step's start and end go to
-# build/release/steps.log.
+# Release 1.1 from the checkout: the partition and the released top to GDS,
+# each signed off, then the read-back ECO on the released top's database, its
+# sign-off and the project's own checks on the ECO's data. Every step runs
+# whatever the one before gave, and the target fails if any failed. The
+# partition's and the released top's sign-offs run beside the flows that
+# follow them, and each sign-off run records its figures in runs/signoff.csv.
+# Each step's start and end go to build/release/steps.log.
 RELEASE_LOG := $(BUILD)/release
 
 signoff:
@@ -42,15 +41,23 @@ signoff:
 	step top-flow; \
 	if $(MAKE) --no-print-directory top-final; then done_step top-flow pass; \
 	else done_step top-flow fail; failed="$$failed top-flow"; fi; \
+	step signoff-ruyigi_ilv; \
+	( signoff run signoff/ruyigi_ilv.toml --record -j 4 > $(RELEASE_LOG)/signoff_ruyigi_ilv.log 2>&1 ) & top_job=$$!; \
+	step eco-readback; \
+	if $(MAKE) --no-print-directory top-eco-readback; then done_step eco-readback pass; \
+	else done_step eco-readback fail; failed="$$failed eco-readback"; fi; \
 	wait $$part_job; cat $(RELEASE_LOG)/signoff_ilv_part.log; \
 	if signed_off $(RELEASE_LOG)/signoff_ilv_part.log; then done_step signoff-ilv_part pass; \
 	else done_step signoff-ilv_part fail; failed="$$failed signoff-ilv_part"; fi; \
-	step signoff-ruyigi_ilv; \
-	signoff run signoff/ruyigi_ilv.toml --record -j 8 2>&1 | tee $(RELEASE_LOG)/signoff_ruyigi_ilv.log; \
+	wait $$top_job; cat $(RELEASE_LOG)/signoff_ruyigi_ilv.log; \
 	if signed_off $(RELEASE_LOG)/signoff_ruyigi_ilv.log; then done_step signoff-ruyigi_ilv pass; \
 	else done_step signoff-ruyigi_ilv fail; failed="$$failed signoff-ruyigi_ilv"; fi; \
+	step signoff-ruyigi_ilv_readback; \
+	signoff run signoff/ruyigi_ilv_readback.toml --record -j 8 2>&1 | tee $(RELEASE_LOG)/signoff_ruyigi_ilv_readback.log; \
+	if signed_off $(RELEASE_LOG)/signoff_ruyigi_ilv_readback.log; then done_step signoff-ruyigi_ilv_readback pass; \
+	else done_step signoff-ruyigi_ilv_readback fail; failed="$$failed signoff-ruyigi_ilv_readback"; fi; \
 	step own-checks; \
-	if $(MAKE) --no-print-directory checks; then done_step own-checks pass; \
+	if $(MAKE) --no-print-directory checks-readback; then done_step own-checks pass; \
 	else done_step own-checks fail; failed="$$failed own-checks"; fi; \
 	cat $(RELEASE_LOG)/steps.log; \
 	if [ -n "$$failed" ]; then echo "RELEASE RUN FAIL:$$failed"; exit 1; fi; \

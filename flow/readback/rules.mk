@@ -52,3 +52,117 @@ $(RB_SYNTH)/synth.v: $(RB_STAMPS)/synth
 	rm -rf $(RB_SYNTH)/results $(RB_SYNTH)/logs $(RB_SYNTH)/objects
 	$(RB_ORFS) do-yosys-canonicalize do-yosys
 	cp $(RB_SYNTH)/results/1_2_yosys.v $@
+
+# ----------------------------------------------------------------------------
+# Changed cones
+# ----------------------------------------------------------------------------
+# Both syntheses flattened with the cells' Liberty, compared endpoint by
+# endpoint (cone_patch.py). The report lists what changed and what was only
+# restructured.
+RB_CONES    := $(RB_BUILD)/cones
+RB_NLDM     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RB_CELL_LIBS = $(wildcard $(addprefix $(RB_NLDM)/asap7sc7p5t_, AO_LVT_TT_nldm_*.lib.gz OA_LVT_TT_nldm_*.lib.gz \
+                 INVBUF_LVT_TT_nldm_*.lib.gz SIMPLE_LVT_TT_nldm_*.lib.gz SEQ_LVT_TT_nldm_*.lib))
+
+$(RB_CONES)/frozen.json: $(TOP_BUILD)/signoff/synth.v
+$(RB_CONES)/patched.json: $(RB_SYNTH)/synth.v
+$(RB_CONES)/frozen.json $(RB_CONES)/patched.json:
+	mkdir -p $(RB_CONES)
+	yosys -q -p "$(foreach lib,$(RB_CELL_LIBS) $(TOP_PART_TYPICAL),read_liberty -lib $(lib); ) \
+	    read_verilog $<; hierarchy -top ruyigi_ilv; setattr -mod -unset keep_hierarchy *; flatten; write_json $@"
+
+$(RB_CONES)/patch.tcl: $(RB_CONES)/frozen.json $(RB_CONES)/patched.json flow/readback/cone_patch.py
+	python3 flow/readback/cone_patch.py $(RB_CONES)/frozen.json $(RB_CONES)/patched.json $@ \
+	    $(RB_CONES)/cones.rpt $(RB_CELL_LIBS)
+	grep -q '^complete$$' $(RB_CONES)/cones.rpt
+
+# ----------------------------------------------------------------------------
+# ECO of the released top
+# ----------------------------------------------------------------------------
+# eco_readback.tcl copies the changed cones into the released final
+# database, sweeps what no longer drives anything, places the new cells in
+# free sites with every released cell held, repairs only the new logic, and
+# routes only the nets whose pins changed. The route is then extracted in a
+# session of its own and judged one corner a session (the released top's
+# eco_check.tcl), and passes on only without a miss and without a router
+# violation. The final stage and the GDS follow as for the released top.
+RB_ECO         := $(RB_BUILD)/eco
+RB_ECO_RESULTS := $(RB_ECO)/results
+RB_ECO_REPORTS := $(RB_ECO)/reports
+RB_ECO_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_ORFS_VARS) \
+                  RESULTS_DIR=$(RB_ECO_RESULTS) REPORTS_DIR=$(RB_ECO_REPORTS) LOG_DIR=$(RB_ECO)/logs
+RB_SCAN_NEIGHBOUR := u_cfg/st_data[12]
+RB_SIGNOFF     := $(RB_BUILD)/signoff
+
+.PHONY: top-eco-readback
+top-eco-readback: $(RB_SIGNOFF)/final.odb $(RB_SIGNOFF)/final.gds $(RB_ECO_REPORTS)/final/timing.rpt \
+                  $(RB_BUILD)/ruyigi_ilv_readback_route.png
+
+$(RB_STAMPS)/eco: $(RB_CONES)/patch.tcl FORCE
+	@$(STAMP) $@ $(RB_CONES)/patch.tcl flow/readback/eco_readback.tcl $(TOP_FLOW_SDC) \
+	    "neighbour=$(RB_SCAN_NEIGHBOUR)" $(TOP_SETTINGS)
+
+$(RB_ECO_RESULTS)/5_4_readback_routed.odb: $(TOP_FINAL)/6_final.odb $(RB_STAMPS)/eco
+	mkdir -p $(RB_ECO_RESULTS) $(RB_ECO_REPORTS) $(RB_ECO)/logs
+	cp $(TOP_FINAL)/6_final.odb $(RB_ECO_RESULTS)/readback_pre.odb
+	cp $(TOP_FINAL)/6_final.sdc $(RB_ECO_RESULTS)/readback_pre.sdc
+	rm -f $@ $(RB_ECO_REPORTS)/5_route_drc.rpt
+	ECO_PRE_ODB=readback_pre.odb ECO_PRE_SDC=readback_pre.sdc ECO_PATCH=$(RB_CONES)/patch.tcl \
+	    ECO_SPEF=$(TOP_FINAL)/6_final.spef ECO_FLOW_SDC=$(ROOT)/sdc/ruyigi_ilv.flow.sdc \
+	    ECO_SCAN_NEIGHBOUR='$(RB_SCAN_NEIGHBOUR)' ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
+	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_readback.tcl RUN_LOG_NAME_STEM=5_4_readback
+	test -s $@
+
+$(RB_ECO_RESULTS)/5_route.odb: $(RB_ECO_RESULTS)/5_4_readback_routed.odb $(TOP_STAMPS)/eco_check
+	rm -f $@ $(RB_ECO_REPORTS)/eco_check.rpt $(RB_ECO_RESULTS)/readback_after.spef
+	EXTRACT_ODB=$< EXTRACT_SPEF=$(RB_ECO_RESULTS)/readback_after.spef \
+	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_readback_extract
+	test -s $(RB_ECO_RESULTS)/readback_after.spef
+	for corner in slow fast typical; do \
+	    CHECK_CORNER=$$corner CHECK_ODB=$< CHECK_SPEF=$(RB_ECO_RESULTS)/readback_after.spef \
+	    ECO_PART_TYPICAL_LIB=$(TOP_PART_TYPICAL) \
+	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_check.tcl RUN_LOG_NAME_STEM=5_6_readback_check_$$corner \
+	        > $(RB_ECO_REPORTS)/eco_check_$$corner.log 2>&1 || exit 1; \
+	    grep -q '^complete$$' $(RB_ECO_REPORTS)/eco_check_$$corner.log || exit 1; \
+	    grep '^RESULT ' $(RB_ECO_REPORTS)/eco_check_$$corner.log >> $(RB_ECO_REPORTS)/eco_check.rpt; \
+	done
+	test -f $(RB_ECO_REPORTS)/5_route_drc.rpt
+	router=$$(grep -c 'violation type' $(RB_ECO_REPORTS)/5_route_drc.rpt || true); \
+	echo "RESULT route router_violations $$router" >> $(RB_ECO_REPORTS)/eco_check.rpt
+	cat $(RB_ECO_REPORTS)/eco.rpt $(RB_ECO_REPORTS)/eco_check.rpt
+	awk '$$1 != "RESULT" { bad = 1 } \
+	     $$3 ~ /_ps$$/ && $$4 < 0 { bad = 1 } \
+	     $$3 ~ /violations$$/ && $$4 != 0 { bad = 1 } \
+	     END { exit bad }' $(RB_ECO_REPORTS)/eco_check.rpt
+	test $$(grep -c '^RESULT ' $(RB_ECO_REPORTS)/eco_check.rpt) -eq 13
+	cp $(RB_ECO_RESULTS)/5_4_readback_routed.sdc $(RB_ECO_RESULTS)/5_route.sdc
+	cp $< $@
+
+# Final database, GDS, reports and picture, as for the released top
+$(RB_ECO_RESULTS)/6_final.odb: $(RB_ECO_RESULTS)/5_route.odb $(TOP_STAMPS)/final
+	QT_QPA_PLATFORM=offscreen $(RB_ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	test -s $(RB_ECO_RESULTS)/6_final.spef
+
+$(RB_ECO_RESULTS)/6_final.gds: $(RB_ECO_RESULTS)/6_final.odb $(TOP_PART_GDS)
+	$(RB_ECO_ORFS) do-gds
+	test -s $@
+
+$(RB_SIGNOFF)/final.odb: $(RB_ECO_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(RB_SIGNOFF)/final.gds: $(RB_ECO_RESULTS)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(RB_ECO_REPORTS)/final/timing.rpt: $(RB_ECO_RESULTS)/6_final.odb $(TOP_STAMPS)/report
+	mkdir -p $(dir $@)
+	REPORT_ODB=$< REPORT_SPEF=$(RB_ECO_RESULTS)/6_final.spef REPORT_FILE=$@ \
+	    REPORT_SDC=$(ROOT)/sdc/ruyigi_ilv.func.sdc \
+	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/report_timing.tcl RUN_LOG_NAME_STEM=final_timing
+	grep -q '^complete$$' $@
+
+$(RB_BUILD)/ruyigi_ilv_readback_route.png: $(RB_ECO_RESULTS)/6_final.odb $(TOP_STAMPS)/report
+	IMAGE_ODB=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=route_image
+	test -s $@

@@ -48,13 +48,15 @@ def run(command, log):
 # ============================================================================
 # Simulation
 # ============================================================================
-# The RTL in the order of design.json, the project's own cell models, and a
+# The RTL in the order of the design file (CHECK_DESIGN, design.json unless
+# a patched copy is judged), the project's own cell models, and a
 # bench that watches every partition's input register for a marker beat.
 
 def simulate():
-    with open("design.json") as stream:
+    with open(os.environ.get("CHECK_DESIGN", "design.json")) as stream:
         design = json.load(stream)
-    sources = design["files"] + sorted(glob.glob("tb/cells/*.sv")) + ["scripts/checks/latency_tb.sv"]
+    cells = os.path.join(os.environ.get("CHECK_SRC", "."), "tb", "cells", "*.sv")
+    sources = design["files"] + sorted(glob.glob(cells)) + ["scripts/checks/latency_tb.sv"]
     missing = [path for path in sources if not os.path.isfile(path)]
     if missing:
         return None, f"missing {' '.join(missing)}"

@@ -11,6 +11,10 @@ CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECK_STAGE     ?= final
 CHECK_NAMES     := latency xcheck floorplan_top slvt insertion flat_timing ir_sum scan
 CHECK_RUN       := scripts/checks/run.sh
+CHECK_DESIGN    ?= design.json
+CHECK_SRC       ?= .
+XCHECK_DESIGN   ?= design.json
+XCHECK_SRC      ?= .
 
 # ----------------------------------------------------------------------------
 # Data of both levels
@@ -66,6 +70,20 @@ checks:
 	echo "CHECKS PASS"
 
 # ----------------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------------
+# Every check on the read-back ECO's data: its final database and sign-off
+# folder for the top, the patched copy of the RTL for the simulations, and
+# the partition as released.
+RB_CHECK_VARS = TOP_OUT=build/signoff/ruyigi_ilv_readback CHECK_TOP_ODB=build/readback/signoff/final.odb \
+                CHECK_DESIGN=designs/ruyigi_ilv_readback.json CHECK_SRC=build/readback/src \
+                XCHECK_DESIGN=designs/ruyigi_ilv_readback.json XCHECK_SRC=build/readback/src
+
+.PHONY: checks-readback
+checks-readback: readback-src
+	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) checks $(RB_CHECK_VARS)
+
+# ----------------------------------------------------------------------------
 # Placed netlists
 # ----------------------------------------------------------------------------
 # Written again whenever the database's size or date differs from the one
@@ -86,10 +104,10 @@ check-netlists:
 # Checks
 # ----------------------------------------------------------------------------
 check-latency:
-	@$(CHECK_RUN) latency 1200 python3 scripts/checks/latency.py
+	@CHECK_DESIGN=$(CHECK_DESIGN) CHECK_SRC=$(CHECK_SRC) $(CHECK_RUN) latency 1200 python3 scripts/checks/latency.py
 
 check-xcheck:
-	@$(CHECK_RUN) xcheck 1200 scripts/checks/xcheck.sh
+	@XCHECK_DESIGN=$(XCHECK_DESIGN) XCHECK_SRC=$(XCHECK_SRC) $(CHECK_RUN) xcheck 1200 scripts/checks/xcheck.sh
 
 check-floorplan_top:
 	@$(CHECK_ENV) $(CHECK_RUN) floorplan_top 900 $(OPENROAD_CHECK) scripts/checks/floorplan_top.tcl
