@@ -420,3 +420,4 @@ FORCE:
 -include scripts/checks/rules.mk
 -include scripts/sheets/rules.mk
 -include flow/readback/rules.mk
+-include scripts/records/rules.mk

@@ -175,7 +175,7 @@ The read-back of FORMAT and TABLE (interface specification, sections 3 and
 4.3) was reviewed before its RTL patch was written, by a reviewer who had not
 written the change and read only the requirements and the change's
 specification. The findings are listed below with the fix and the test that
-covers each. The status column is filled from the bench runs of release 1.1.
+covers each. The status column gives the bench runs of release 1.1 on the patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +197,8 @@ covers each. The status column is filled from the bench runs of release 1.1.
        the demapper leaves idle. The integration notes repeat it.
      - top ``readback`` (reads inside open frames and between back-to-back
        frames, checked against the model; the workload run unchanged)
-     - open until the runs of 1.1
+     - covered: ``readback`` passes on the patched copy, and ``workload``
+       still gives 128 LLRs per cycle and a frame latency of 15 cycles
    * - RB-2
      - A read of FORMAT and a read of TABLE[0] with equal values both give
        0xC053. A consumer that pairs answers with reads by counting words
@@ -207,7 +208,7 @@ covers each. The status column is filled from the bench runs of release 1.1.
        two-cycle latency, which tells the two reads apart in every case.
      - top ``readback`` (FORMAT and TABLE[0] read in adjacent cycles, and a
        read in a reset cycle)
-     - open until the runs of 1.1
+     - covered: ``readback`` passes
    * - RB-3
      - After reset and an applied format write of 0x31, the text gave both
        0x31 and 0x53 for the next read. A write rejected in an open frame was
@@ -216,15 +217,16 @@ covers each. The status column is filled from the bench runs of release 1.1.
        write. A read holds every applied write, and never a rejected one.
      - top ``readback`` (read after a format write that follows reset, read
        after a rejected write)
-     - open until the runs of 1.1
+     - covered: ``readback`` passes
    * - RB-4
      - A scan shift opens every clock gate and overwrites TABLE, while the
        text said TABLE keeps its value until written.
      - The specification states that a scan shift leaves FORMAT, LANEMAP and
        TABLE undefined, that reset restores FORMAT, and that the others must
        be written again.
-     - top ``reset`` (the bench treats TABLE as unknown after a shift)
-     - open until the runs of 1.1
+     - top ``reset`` (the bench treats TABLE as unknown after a shift, and
+       reads it back masked)
+     - covered: ``reset`` passes
    * - RB-5
      - A read of a never-written entry after the first reset gives
        {2'b11, index, 8'hxx}. The text did not say which bits a bench may
@@ -232,4 +234,5 @@ covers each. The status column is filled from the bench runs of release 1.1.
      - Bits [7:0] of such a word are undefined, and its type, index and
        ``st_valid`` are exact.
      - top ``readback``; own check ``xcheck`` (reads after reset)
-     - open until the runs of 1.1
+     - covered: both pass; ``xcheck`` fails on a copy whose FORMAT has no
+       reset (4 unknown samples, first at edge 5)

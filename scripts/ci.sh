@@ -56,6 +56,8 @@ flow_job=$!
 # Function
 step "partition lock, design, bench, mutants, coverage" signoff_only signoff/ilv_part.toml lock,design,bench,mutants,coverage build/ci/ilv_part
 step "top lock, design, bench, mutants, coverage" signoff_only signoff/ruyigi_ilv.toml lock,design,bench,mutants,coverage build/ci/ruyigi_ilv
+step "release 1.1 patched copy" make readback-src
+step "release 1.1 top lock, design, bench, mutants, coverage" signoff_only signoff/ruyigi_ilv_readback.toml lock,design,bench,mutants,coverage build/ci/ruyigi_ilv_readback
 
 flow_wait() {
     local status=0
@@ -70,6 +72,8 @@ step "floorplan and scan targets" make check-floorplan
 step "partition early" signoff_early signoff/ilv_part.toml build/ilv_part/ci/gpl.odb
 step "top synthesis from the committed partition views" make ci-top-synth PART_VIEW_DIR=views/ilv_part
 step "top early" signoff_early signoff/ruyigi_ilv.early.toml build/ruyigi_ilv/synth/synth.v
+step "release 1.1 synthesis of the patched spine" make readback-synth
+step "release 1.1 top early" signoff_early signoff/ruyigi_ilv_readback.toml build/readback/synth/synth.v
 
 if [ -n "$failures" ]; then
     echo "failed:$failures"

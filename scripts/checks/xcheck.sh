@@ -4,12 +4,17 @@
 # ============================================================================
 #
 # scripts/checks/xcheck.sh, from the project's root. Prints one line
-# "CHECK xcheck PASS|FAIL ..." and exits 1 on a fail.
+# "CHECK xcheck PASS|FAIL ..." and exits 1 on a fail. XCHECK_DESIGN names
+# the design file (design.json), XCHECK_SRC the folder that holds the cell
+# models in tb/cells (the checkout, or a patched copy), and XCHECK_OUT the
+# build folder.
 
 set -uo pipefail
 
 name=xcheck
-out=build/checks/$name
+design=${XCHECK_DESIGN:-design.json}
+src=${XCHECK_SRC:-.}
+out=${XCHECK_OUT:-build/checks/$name}
 mkdir -p "$out"
 
 fail() {
@@ -20,10 +25,14 @@ fail() {
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-# The RTL in the order of design.json, then the project's own cell models.
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') ||
-  fail "design.json is unreadable"
-sources=("${rtl[@]}" tb/cells/*.sv scripts/checks/xcheck_tb.sv)
+# The RTL in the order of the design file, then the project's own cell models.
+listed=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" 2>/dev/null) ||
+  fail "$design is missing or unreadable"
+[[ -n $listed ]] || fail "$design lists no RTL"
+mapfile -t rtl <<< "$listed"
+cells=("$src"/tb/cells/*.sv)
+[[ -f ${cells[0]} ]] || fail "no cell models in $src/tb/cells"
+sources=("${rtl[@]}" "${cells[@]}" scripts/checks/xcheck_tb.sv)
 for file in "${sources[@]}"; do
   [[ -f $file ]] || fail "missing $file"
 done
@@ -59,4 +68,4 @@ fi
 if (( judged == 0 || beats == 0 || words == 0 )); then
   fail "$figure: the run reached no decoder or status output"
 fi
-echo "CHECK $name PASS $figure"
+echo "CHECK $name PASS $figure ($design)"

@@ -148,6 +148,7 @@ module xcheck_tb;
   integer beat;
   integer lane;
   integer group;
+  integer entry;
   integer run;
 
   task gap;
@@ -175,6 +176,23 @@ module xcheck_tb;
       dm_llr[3:0]  = opcode;
       dm_llr[7:4]  = argument;
       dm_llr[15:8] = format;
+      @(negedge clk);
+    end
+  endtask
+
+  // Every payload bit of a read is X but the opcode, the table index and
+  // the argument, which the released RTL echoes for an unknown opcode
+  task read_beat(input [3:0] opcode, input [5:0] index);
+    begin
+      dm_valid     = 1'b1;
+      dm_cfg       = 1'b1;
+      dm_sof       = 1'bx;
+      dm_phase     = 1'bx;
+      dm_noise     = {96{1'bx}};
+      dm_llr       = {768{1'bx}};
+      dm_llr[3:0]  = opcode;
+      dm_llr[7:4]  = 4'd0;
+      dm_llr[13:8] = index;
       @(negedge clk);
     end
   endtask
@@ -223,7 +241,10 @@ module xcheck_tb;
     @(negedge clk);
     rst_n = 1'b1;
 
-    // Configuration in the first cycle after reset
+    // FORMAT read from the first cycle after reset until its words are judged
+    repeat (6) read_beat(4'd4, 6'bx);
+
+    // Configuration, and every table entry read once written
     config_beat(4'd1, 4'd0, 8'h53);
     for (group = 0; group < 16; group = group + 1) begin
       config_beat(4'd2, group[3:0], 8'h00);
@@ -232,6 +253,10 @@ module xcheck_tb;
       config_beat(4'd3, group[3:0], 8'h00);
     end
     config_beat(4'd7, 4'd0, 8'h00);
+    for (entry = 0; entry < 64; entry = entry + 1) begin
+      read_beat(4'd5, entry[5:0]);
+    end
+    read_beat(4'd4, 6'bx);
     gap;
     gap;
 
@@ -256,6 +281,15 @@ module xcheck_tb;
     rst_n = 1'b1;
     run = 0;
     frame_beats(60, 1'b1);
+    read_beat(4'd5, 6'd17);
+
+    // A read in a reset cycle, reads in the first cycles after it
+    rst_n = 1'b0;
+    read_beat(4'd5, 6'd9);
+    rst_n = 1'b1;
+    read_beat(4'd4, 6'bx);
+    read_beat(4'd5, 6'd63);
+    read_beat(4'd5, 6'd0);
     repeat (40) gap;
 
     $display("RESULT judged %0d unknown %0d first_unknown %0d valid_beats %0d status_words %0d",
