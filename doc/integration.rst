@@ -23,11 +23,22 @@ The block needs the following sequence after power-up.
    Neither is reset, and a frame scaled before they are written carries
    undefined LLRs.
 #. Write FORMAT (opcode 1) if the run lengths differ from 4 and 6.
+#. From release 1.1, read FORMAT and the 64 table entries back (opcodes 4
+   and 5) to confirm what was written. The lane maps are write-only.
 #. Start frames. Every configuration beat is answered on ``st_*``, and a
    rejected write is reported there.
 
 A later reset leaves the table and the lane map as they are, so traffic can
-resume straight after it.
+resume straight after it. A scan shift does not, so both must be written
+again after scan test.
+
+Every configuration beat, a read included, takes the input cycle of a data
+beat. With frames back to back, a read inside a frame delays the rest of the
+frame by one cycle and every decoder idles for a cycle. The demapper leaves
+about one cycle in 4,376 idle at the nominal rates, so reads in sustained
+traffic must wait for such a cycle. The status consumer must pair each word
+with its beat by the fixed latency of two cycles, because a beat in a reset
+cycle gives no word.
 
 2 Clock
 =======

@@ -33,3 +33,41 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after synthesis"
+
+# ----------------------------------------------------------------------------
+# Frozen release 1.0
+# ----------------------------------------------------------------------------
+# The ECO starts from the released top's final database. Its ports, pins,
+# outline, placement and clock tree stay as released, with the exceptions
+# below: the gates that drove the old status word are swept (placement
+# counts a removed cell), and st_data[13], a constant in 1.0, becomes a
+# register on the clock net of st_data[12] (the clock tree counts an added
+# sink).
+[frozen]
+start  = "build/ruyigi_ilv/signoff/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "read-back ECO of release 1.1: old status-word gates swept, st_data[13] added as a register"
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+# Set from the patch before the run: 1,257 cells of the changed cones (1,256
+# gates and the register st_data[13]) and about a tenth more for repair
+# buffers; 34 swept gates of the old status word; no released cell resized;
+# 1,844 nets whose pins change and a fifth more for the router's neighbours.
+[[goal]]
+figure = "cells_added"
+max = 1400
+
+[[goal]]
+figure = "cells_removed"
+max = 40
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2200

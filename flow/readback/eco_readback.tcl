@@ -91,7 +91,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-remove_fillers
+# Fillers make room for the new cells. The decaps of the release stay where
+# they are, since remove_fillers would take them too and the refill below
+# places fillers only.
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+note "$fillers fillers removed"
 
 # Every cell of the release keeps its place. The status changes before the
 # incremental global route starts, which would otherwise mark every net.
@@ -393,22 +403,37 @@ read_extraction
 state patched
 
 # Cells and nets of the release keep their size, function and loads: the
-# repairs may only size and buffer the new cells and nets.
+# repairs may only size and buffer the new cells and nets. The rewired
+# registers and the scan neighbour stay free, so that hold buffers can go in
+# front of their pins, and so do the nets of rewired outputs. None of them
+# can be resized, since every scan flip-flop is barred from use.
+set free [dict create [$neighbour getName] 1]
+set free_nets [dict create]
+foreach endpoint $patch_endpoints {
+    lassign [lindex $endpoint 0] kind name
+    if {$kind eq "register"} {
+        dict set free [[dict get $by_register $name] getName] 1
+    } elseif {$kind eq "port"} {
+        dict set free_nets [[[$block findBTerm $name] getNet] getName] 1
+    }
+}
 set kept 0
 foreach inst [$block getInsts] {
-    if {[dict exists $insts_before [$inst getName]]} {
+    set name [$inst getName]
+    if {[dict exists $insts_before $name] && ![dict exists $free $name]} {
         $inst setDoNotTouch 1
         incr kept
     }
 }
 set kept_nets 0
 foreach net [$block getNets] {
-    if {[dict exists $nets_before [$net getName]]} {
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && ![dict exists $free_nets $name]} {
         $net setDoNotTouch 1
         incr kept_nets
     }
 }
-note "$kept released cells and $kept_nets released nets kept from the repairs"
+note "$kept released cells and $kept_nets released nets kept from the repairs, [dict size $free] registers free"
 
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
@@ -445,7 +470,7 @@ set resized 0
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match FILLER* [[$inst getMaster] getName]]} continue
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
     if {![dict exists $insts_before $name]} {
         incr added
         continue
@@ -457,7 +482,7 @@ foreach inst [$block getInsts] {
 }
 set removed_count 0
 dict for {name key} $insts_before {
-    if {[string match FILLER* [lindex $key 0]]} continue
+    if {[regexp {^(FILLER|DECAP)} [lindex $key 0]]} continue
     if {[$block findInst $name] eq "NULL"} { incr removed_count }
 }
 note "cells added $added, removed $removed_count, resized $resized, moved $moved"

@@ -32,27 +32,39 @@ if {$level eq "ruyigi_ilv"} {
 }
 
 # Tolerance
-# The model and flat timing share the netlist, the constraints and the cell
-# tables, and differ in three ways: the model is timed on the flow's
-# extraction and flat on sign-off's, its input checks are single numbers
-# written without the 5% derate, so flat charges 5% on the data path and on
-# the clock branches below the common point that the model does not, and its
-# clock-to-output arcs keep only the latest path of each port. The first
-# agreed within 0.1 ps on the partition's release data. The derate term is
-# about 5% of the unshared clock and data delay at a port register, which
-# stand beside the pins, about 100 ps. The reference is the mean register
-# arrival here and the register nearest it in flat, a few ps apart. 10 ps
-# covers these together and still fails a model that is off by a port's
-# arc or a stale database.
+# Both readings share the netlist, the constraints and the cell tables. The
+# model is timed on the flow's extraction and flat on sign-off's, which
+# agree within 0.1 ps on the partition, and flat's reference register sits a
+# few ps from the published mean that the wrapper counts from. 10 ps covers
+# these. Flat also takes that register's late arrival for setup and its
+# early one for hold, and derates the clock and data paths behind each port
+# check, where the model holds nominal arcs from an ideal edge at clk. A
+# chip that reads the model misses that variation, so it is left to show.
 set tolerance 10.0
 
 # ============================================================================
 # Both sessions
 # ============================================================================
-# Worst slack of each group and check, from the slack of every port of the
-# group: an input's is the worst of the paths that start at it, an output's
-# that of the paths that end at it. The worst path of each is reported into
-# the log.
+# An output's slack is that of its port. An input's is the worst at the loads
+# of its net, since the port's own figure is not a path slack when case
+# analysis holds it (scan_en in func). Every path from the port runs through
+# one of those loads, and only such paths do.
+proc port_slack {port delay} {
+    set pin [sta::get_port_pin $port]
+    if {[get_property $port direction] ne "input"} { return [get_property $pin slack_$delay] }
+    set worst INF
+    set loads [$pin connected_pin_iterator]
+    while {[$loads has_next]} {
+        set load [$loads next]
+        if {[$load is_hierarchical] || [$load is_top_level_port]} continue
+        set slack [get_property $load slack_$delay]
+        if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} { set worst $slack }
+    }
+    $loads finish
+    return $worst
+}
+
+# Worst slack of each group and check, with the worst path in the log
 proc group_slacks {groups checks} {
     foreach {group sides} $groups {
         set ports {}
@@ -64,7 +76,7 @@ proc group_slacks {groups checks} {
             set worst_port ""
             set timed 0
             foreach port $ports {
-                set slack [get_property $port slack_$delay]
+                set slack [port_slack $port $delay]
                 if {$slack eq "INF"} continue
                 incr timed
                 if {$worst eq "INF" || $slack < $worst} {
@@ -119,7 +131,7 @@ proc liberty_source_sdc {path mean} {
         } elseif {[regexp {^(\s*set_(input|output)_delay\s+\{\*\}\$outside\s+-m(?:ax|in)\s+)(-?[0-9.]+)(\s.*)$} \
                        $line -> head direction value tail]} {
             set sign [expr {$direction eq "input" ? 1 : -1}]
-            set line "$head[expr {$value + $sign * $mean}]$tail"
+            set line "$head[format %.3f [expr {$value + $sign * $mean}]]$tail"
             incr moved
         } elseif {[regexp {^\s*set_(input|output)_delay\s} $line]} {
             error "$path: a port delay that does not count from the reference: $line"
@@ -140,7 +152,7 @@ proc liberty_session {level corner view mean groups checks sdc_file log_dir} {
     set release [dict get $::flat_lib_parts INVBUF]
     read_liberty [file join $::flat_lib_dir asap7sc7p5t_INVBUF_RVT_${corner}_nldm_$release]
     read_liberty $model
-    puts "RESULT model [file normalize $model]"
+    puts "Model [file normalize $model]"
 
     # Wrapper netlist
     set cell [get_lib_cells -quiet */$level]
@@ -178,7 +190,7 @@ proc liberty_session {level corner view mean groups checks sdc_file log_dir} {
 
     liberty_source_sdc $sdc_file $mean
     set_propagated_clock [all_clocks]
-    puts "RESULT mean_arrival_ps $mean"
+    puts "Ports count from $mean ps after the clock edge"
 
     report_clock_latency -include_internal_latency -digits 2
     group_slacks $groups $checks
@@ -241,30 +253,42 @@ if {$level eq "ruyigi_ilv"} {
     lassign [flat_data [dict keys $corners]] data found_misses
     lappend misses {*}$found_misses
     set ::env(FLAT_DATA) $data
+    set flat_files {}
+    dict for {key entry} $data { lappend flat_files [dict get $entry netlist] {*}[dict values [dict get $entry spef]] }
 } else {
     set out $::env(CHECK_PART_OUT)
-    foreach file [concat [list [file join $out layout final.v]] \
-                      [lmap corner [dict keys $corners] {file join $out parasitics $corner.spef}]] {
-        if {![file exists $file]} { lappend misses "missing $file" }
-    }
+    set flat_files [concat [list [file join $out layout final.v]] \
+                        [lmap corner [dict keys $corners] {file join $out parasitics $corner.spef}]]
 }
-dict for {corner view} $corners {
-    set model [file join $::env(RECORD_VIEWS) ${level}_$view.lib]
-    if {![file exists $model]} { lappend misses "missing $model" }
+set models [lmap view [dict values $corners] {file join $::env(RECORD_VIEWS) ${level}_$view.lib}]
+foreach file [concat $flat_files $models] {
+    if {![file exists $file]} { lappend misses "missing $file" }
 }
 set means {}
 foreach corner [dict keys $corners] {
-    if {[catch {dict set means $corner [mean_arrival $out $corner]} error]} { lappend misses $error }
+    if {[catch {dict set means $corner [mean_arrival $out $corner]} error]} {
+        lappend misses $error
+        break
+    }
 }
 if {[llength $misses]} {
     puts "RECORD $record_name FAIL [join $misses {; }]"
     exit 1
 }
 
+# A sign-off run empties its folder first, so every file read is compared by
+# size and date after the last session.
+set inputs [concat [list [file join $out report.json]] $models $flat_files]
+proc fingerprint {files} {
+    lmap file $files { expr {[file exists $file] ? [list $file [file size $file] [file mtime $file]] : $file} }
+}
+set before [fingerprint $inputs]
+
 # ----------------------------------------------------------------------------
 # Sessions
 # ----------------------------------------------------------------------------
 set figures [dict create]
+set references [dict create]
 foreach corner [dict keys $corners] {
     foreach kind {liberty flat} {
         set log [file join $log_dir $level.$kind.$corner.log]
@@ -277,6 +301,9 @@ foreach corner [dict keys $corners] {
             if {[regexp {^RESULT (\S+) (setup|hold) (\S+) (\d+) (\d+) ?(\S*)$} $line -> group check slack timed count port]} {
                 dict set figures $corner $group $check $kind [list $slack $timed $count $port]
             }
+            if {[regexp {^RESULT reference_(mean_ps|pin) (\S+)$} $line -> key value]} {
+                dict set references $corner $key $value
+            }
             if {$line eq "SESSION COMPLETE"} { set complete 1 }
         }
         close $file
@@ -284,17 +311,19 @@ foreach corner [dict keys $corners] {
     }
 }
 unset ::env(RECORD_SESSION)
+if {[fingerprint $inputs] ne $before} { lappend misses "input data changed during the sessions, run again" }
 
 # ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
-puts "Worst slack at the ports of $level in func, from its Liberty model in a wrapper"
-puts "(models in $::env(RECORD_VIEWS)) and from flat timing of the sign-off data"
-puts "($out), with a tolerance of $tolerance ps on the difference."
+puts "Worst slack at the ports of $level in func, from its Liberty models in a wrapper"
+puts "($::env(RECORD_VIEWS)) and from flat timing of the sign-off data ($out)."
+puts "A positive difference means that the model gives more slack than flat timing."
+puts "Tolerance $tolerance ps."
 puts ""
 puts [format "%-6s %-9s %-6s %11s %11s %11s  %-9s  %-7s" Corner Group Check "Liberty" "Flat" "Difference" "Ports" Verdict]
 set failures 0
-dict for {corner view} $corners {
+foreach corner [dict keys $corners] {
     foreach {group sides} $groups {
         foreach {check delay} $checks {
             set found {}
@@ -337,7 +366,12 @@ dict for {corner view} $corners {
 
 puts ""
 dict for {corner mean} $means {
-    puts [format "Mean register arrival of clk at %s from the sign-off report: %.1f ps" $corner $mean]
+    set text [format "Mean register arrival of clk at %s: %.1f ps in the sign-off report" $corner $mean]
+    if {[dict exists $references $corner mean_ps]} {
+        append text [format ", %.1f ps flat, reference %s" [dict get $references $corner mean_ps] \
+                         [dict get $references $corner pin]]
+    }
+    puts $text
 }
 puts ""
 if {[llength $misses]} {

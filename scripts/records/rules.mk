@@ -20,9 +20,9 @@ LIBERTY_LEVEL  ?= ruyigi_ilv
 # LIBERTY_LEVEL=ilv_part.
 record-liberty_ports:
 	@mkdir -p build/records
-	@RECORD_LEVEL=$(LIBERTY_LEVEL) RECORD_VIEWS=$(VIEWS) \
+	@status=0; RECORD_LEVEL=$(LIBERTY_LEVEL) RECORD_VIEWS=$(VIEWS) \
 	    CHECK_PART_OUT=$(CHECK_PART_OUT) CHECK_TOP_OUT=$(CHECK_TOP_OUT) \
 	    timeout 7200 sta -no_init -no_splash -exit -threads 3 scripts/records/liberty_ports.tcl \
-	    > build/records/liberty_ports.txt 2>&1; status=$$?; \
+	    > build/records/liberty_ports.txt 2>&1 || status=$$?; \
 	    cat build/records/liberty_ports.txt; \
 	    grep -q '^RECORD liberty_ports PASS$$' build/records/liberty_ports.txt && exit $$status; exit 1
