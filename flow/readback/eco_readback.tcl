@@ -389,7 +389,28 @@ foreach inst $new_insts {
 }
 note "[llength $new_insts] new cells placed, $joined of them in one of [llength $boxes] spine regions"
 
+# New cells keep a site clear on each side of them. Abutting a released cell,
+# a new cell's pins can take the access points that the released routes
+# use (DRT-1231 in the trial on the released route).
+proc pad_new_cells {} {
+    set names {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::insts_before $name] && ![string match {*\[*} $name]} {
+            lappend names $name
+        }
+    }
+    set_placement_padding -instances [get_cells $names] -left 1 -right 1
+    return [llength $names]
+}
+
+# The relaxation gathers the new cells at the mean of their registers, far
+# denser than the router can wire (28,987 violations after the first round in
+# the trial). The global placer spreads them from there, with every released
+# cell fixed, before legalization.
 global_connect
+global_placement -skip_initial_place -skip_io -density $::env(ECO_PLACE_DENSITY) -pad_left 1 -pad_right 1
+note "[pad_new_cells] new cells padded"
 detailed_placement
 check_placement -verbose
 
@@ -442,6 +463,7 @@ unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use $hold_buffers
 global_connect
+pad_new_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental {*}$grt_args -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_readback.rpt
@@ -534,7 +556,30 @@ if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)] && $::env(VIA_IN_PIN_MIN_LAYER) ne
 if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)] && $::env(VIA_IN_PIN_MAX_LAYER) ne ""} {
     lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-detailed_route {*}$route_args
+# A released net whose pin loses its access point stops the router
+# (DRT-1231). Its wires go, and the route is run again, at most three times.
+set log_file [file join $::env(LOG_DIR) 5_4_readback.log]
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} break
+    if {$attempt == 3 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
+        utl::error FLW 980 "Detailed route failed: $message"
+    }
+    set text [read [set stream [open $log_file r]]]
+    close $stream
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    set pin [lindex $pins end]
+    regexp {^(.*)/([^/]+)$} [string map {\\ {}} $pin] -> inst_name pin_name
+    set inst [$block findInst [db_name $inst_name]]
+    if {$inst eq "NULL"} { set inst [$block findInst $inst_name] }
+    if {$inst eq "NULL"} {
+        utl::error FLW 981 "The router names pin $pin, which the database does not have."
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend reroute $net
+    note "attempt $attempt: pin $pin had no access point, net [$net getName] loses its wires"
+}
+note "nets routed in all [llength [lsort -unique $reroute]]"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -92,6 +92,7 @@ RB_ECO_REPORTS := $(RB_ECO)/reports
 RB_ECO_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_ORFS_VARS) \
                   RESULTS_DIR=$(RB_ECO_RESULTS) REPORTS_DIR=$(RB_ECO_REPORTS) LOG_DIR=$(RB_ECO)/logs
 RB_SCAN_NEIGHBOUR := u_cfg/st_data[12]
+RB_PLACE_DENSITY  := 0.6
 RB_SIGNOFF     := $(RB_BUILD)/signoff
 
 .PHONY: top-eco-readback
@@ -100,7 +101,7 @@ top-eco-readback: $(RB_SIGNOFF)/final.odb $(RB_SIGNOFF)/final.gds $(RB_ECO_REPOR
 
 $(RB_STAMPS)/eco: $(RB_CONES)/patch.tcl FORCE
 	@$(STAMP) $@ $(RB_CONES)/patch.tcl flow/readback/eco_readback.tcl $(TOP_FLOW_SDC) \
-	    "neighbour=$(RB_SCAN_NEIGHBOUR)" $(TOP_SETTINGS)
+	    "neighbour=$(RB_SCAN_NEIGHBOUR)" "density=$(RB_PLACE_DENSITY)" $(TOP_SETTINGS)
 
 $(RB_ECO_RESULTS)/5_4_readback_routed.odb: $(TOP_FINAL)/6_final.odb $(RB_STAMPS)/eco
 	mkdir -p $(RB_ECO_RESULTS) $(RB_ECO_REPORTS) $(RB_ECO)/logs
@@ -109,7 +110,7 @@ $(RB_ECO_RESULTS)/5_4_readback_routed.odb: $(TOP_FINAL)/6_final.odb $(RB_STAMPS)
 	rm -f $@ $(RB_ECO_REPORTS)/5_route_drc.rpt
 	ECO_PRE_ODB=readback_pre.odb ECO_PRE_SDC=readback_pre.sdc ECO_PATCH=$(RB_CONES)/patch.tcl \
 	    ECO_SPEF=$(TOP_FINAL)/6_final.spef ECO_FLOW_SDC=$(ROOT)/sdc/ruyigi_ilv.flow.sdc \
-	    ECO_SCAN_NEIGHBOUR='$(RB_SCAN_NEIGHBOUR)' ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
+	    ECO_SCAN_NEIGHBOUR='$(RB_SCAN_NEIGHBOUR)' ECO_PLACE_DENSITY=$(RB_PLACE_DENSITY) ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
 	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_readback.tcl RUN_LOG_NAME_STEM=5_4_readback
 	test -s $@
 
