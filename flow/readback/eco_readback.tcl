@@ -4,8 +4,8 @@
 # Environment: ECO_PRE_ODB and ECO_PRE_SDC (in RESULTS_DIR), ECO_PATCH (the
 # cones that cone_patch.py found), ECO_SPEF (the released route's
 # extraction), ECO_REPORT, ECO_SCAN_NEIGHBOUR (the register that a new
-# register is chained in front of), ECO_ROUTE (0 stops before detailed
-# routing, for trials at global route).
+# register is chained in front of), ECO_PLACE_DENSITY. The placed database
+# goes to eco_route.tcl, which routes it in a session of its own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_PRE_ODB) $::env(ECO_PRE_SDC)
@@ -509,25 +509,34 @@ dict for {name key} $insts_before {
 }
 note "cells added $added, removed $removed_count, resized $resized, moved $moved"
 
-# Nets whose pins changed lose their wires and are routed again; every other
-# net keeps its released route.
-set reroute {}
+# Nets whose pins changed lose their wires and are routed again, and so do
+# the nets of the scan-enable tree. On the released route the router stopped
+# at scan-enable pins of untouched flip-flops, which had lost their access
+# points (DRT-1231, u_in/beat_llr[180] and u_rot/rot_scale[45] in the
+# trials). Every other net keeps its released route.
+set reroute [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-        lappend reroute $net
+        dict set reroute $name $net
     }
 }
+set changed_nets [dict size $reroute]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} { dict set reroute [$net getName] $net }
+}
 set destroyed 0
-foreach net $reroute {
+dict for {name net} $reroute {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-note "nets rerouted [llength $reroute] ($destroyed of them lose released wires)"
+note "nets rerouted [dict size $reroute]: $changed_nets with changed pins, [expr {[dict size $reroute] - $changed_nets}] of the scan-enable tree ($destroyed of them lose released wires)"
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
@@ -535,56 +544,6 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
 global_connect
-write_db $::env(RESULTS_DIR)/5_4_readback_placed.odb
-
-if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 0} {
-    close $report
-    exit 0
-}
-
-# ============================================================================
-# Detailed route and fill
-# ============================================================================
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -verbose 1 -drc_report_iter_step 5]
-if {[info exists ::env(dbProcessNode)] && $::env(dbProcessNode) ne ""} {
-    lappend route_args -db_process_node $::env(dbProcessNode)
-}
-if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)] && $::env(VIA_IN_PIN_MIN_LAYER) ne ""} {
-    lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)] && $::env(VIA_IN_PIN_MAX_LAYER) ne ""} {
-    lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-# A released net whose pin loses its access point stops the router
-# (DRT-1231). Its wires go, and the route is run again, at most three times.
-set log_file [file join $::env(LOG_DIR) 5_4_readback.log]
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} break
-    if {$attempt == 3 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
-        utl::error FLW 980 "Detailed route failed: $message"
-    }
-    set text [read [set stream [open $log_file r]]]
-    close $stream
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    set pin [lindex $pins end]
-    regexp {^(.*)/([^/]+)$} [string map {\\ {}} $pin] -> inst_name pin_name
-    set inst [$block findInst [db_name $inst_name]]
-    if {$inst eq "NULL"} { set inst [$block findInst $inst_name] }
-    if {$inst eq "NULL"} {
-        utl::error FLW 981 "The router names pin $pin, which the database does not have."
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    lappend reroute $net
-    note "attempt $attempt: pin $pin had no access point, net [$net getName] loses its wires"
-}
-note "nets routed in all [llength [lsort -unique $reroute]]"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_readback_routed.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_readback_routed.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_readback_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_readback_placed.sdc
 close $report

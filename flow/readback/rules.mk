@@ -100,29 +100,44 @@ top-eco-readback: $(RB_SIGNOFF)/final.odb $(RB_SIGNOFF)/final.gds $(RB_ECO_REPOR
                   $(RB_BUILD)/ruyigi_ilv_readback_route.png
 
 $(RB_STAMPS)/eco: $(RB_CONES)/patch.tcl FORCE
-	@$(STAMP) $@ $(RB_CONES)/patch.tcl flow/readback/eco_readback.tcl $(TOP_FLOW_SDC) \
+	@$(STAMP) $@ $(RB_CONES)/patch.tcl flow/readback/eco_readback.tcl flow/readback/eco_route.tcl $(TOP_FLOW_SDC) \
 	    "neighbour=$(RB_SCAN_NEIGHBOUR)" "density=$(RB_PLACE_DENSITY)" $(TOP_SETTINGS)
 
+# The router runs in a session of its own. A released pin that lost its
+# access point stops it before it writes anything (DRT-1231): the session
+# adds the pin to free_pins.txt, and the next attempt starts with that net
+# unrouted, at most four attempts.
 $(RB_ECO_RESULTS)/5_4_readback_routed.odb: $(TOP_FINAL)/6_final.odb $(RB_STAMPS)/eco
 	mkdir -p $(RB_ECO_RESULTS) $(RB_ECO_REPORTS) $(RB_ECO)/logs
 	cp $(TOP_FINAL)/6_final.odb $(RB_ECO_RESULTS)/readback_pre.odb
 	cp $(TOP_FINAL)/6_final.sdc $(RB_ECO_RESULTS)/readback_pre.sdc
-	rm -f $@ $(RB_ECO_REPORTS)/5_route_drc.rpt
+	rm -f $@ $(RB_ECO_RESULTS)/5_4_readback_placed.odb $(RB_ECO_REPORTS)/5_route_drc.rpt
 	ECO_PRE_ODB=readback_pre.odb ECO_PRE_SDC=readback_pre.sdc ECO_PATCH=$(RB_CONES)/patch.tcl \
 	    ECO_SPEF=$(TOP_FINAL)/6_final.spef ECO_FLOW_SDC=$(ROOT)/sdc/ruyigi_ilv.flow.sdc \
 	    ECO_SCAN_NEIGHBOUR='$(RB_SCAN_NEIGHBOUR)' ECO_PLACE_DENSITY=$(RB_PLACE_DENSITY) ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
 	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_readback.tcl RUN_LOG_NAME_STEM=5_4_readback
+	test -s $(RB_ECO_RESULTS)/5_4_readback_placed.odb
+	: > $(RB_ECO_RESULTS)/free_pins.txt
+	for attempt in 1 2 3 4; do \
+	    pins=$$(wc -l < $(RB_ECO_RESULTS)/free_pins.txt); \
+	    ECO_PLACED=5_4_readback_placed.odb ECO_FREE_PINS=$(RB_ECO_RESULTS)/free_pins.txt \
+	    ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
+	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_route.tcl RUN_LOG_NAME_STEM=5_5_readback_route \
+	        && break; \
+	    [ $$(wc -l < $(RB_ECO_RESULTS)/free_pins.txt) -gt $$pins ] || exit 1; \
+	    [ $$attempt -lt 4 ] || exit 1; \
+	done
 	test -s $@
 
 $(RB_ECO_RESULTS)/5_route.odb: $(RB_ECO_RESULTS)/5_4_readback_routed.odb $(TOP_STAMPS)/eco_check
 	rm -f $@ $(RB_ECO_REPORTS)/eco_check.rpt $(RB_ECO_RESULTS)/readback_after.spef
 	EXTRACT_ODB=$< EXTRACT_SPEF=$(RB_ECO_RESULTS)/readback_after.spef \
-	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_readback_extract
+	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_readback_extract
 	test -s $(RB_ECO_RESULTS)/readback_after.spef
 	for corner in slow fast typical; do \
 	    CHECK_CORNER=$$corner CHECK_ODB=$< CHECK_SPEF=$(RB_ECO_RESULTS)/readback_after.spef \
 	    ECO_PART_TYPICAL_LIB=$(TOP_PART_TYPICAL) \
-	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_check.tcl RUN_LOG_NAME_STEM=5_6_readback_check_$$corner \
+	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_check.tcl RUN_LOG_NAME_STEM=5_7_readback_check_$$corner \
 	        > $(RB_ECO_REPORTS)/eco_check_$$corner.log 2>&1 || exit 1; \
 	    grep -q '^complete$$' $(RB_ECO_REPORTS)/eco_check_$$corner.log || exit 1; \
 	    grep '^RESULT ' $(RB_ECO_REPORTS)/eco_check_$$corner.log >> $(RB_ECO_REPORTS)/eco_check.rpt; \
