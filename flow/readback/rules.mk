@@ -182,3 +182,15 @@ $(RB_BUILD)/ruyigi_ilv_readback_route.png: $(RB_ECO_RESULTS)/6_final.odb $(TOP_S
 	IMAGE_ODB=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=route_image
 	test -s $@
+
+# ----------------------------------------------------------------------------
+# Hand-off package of release 1.1
+# ----------------------------------------------------------------------------
+# make views writes the block's files from the ECO's database and sign-off
+# run. The partition's files stay those of release 1.0.
+VIEWS_TOP_ODB        := $(call signoff_file,signoff/ruyigi_ilv_readback.toml,odb)
+VIEWS_TOP_GDS        := $(call signoff_file,signoff/ruyigi_ilv_readback.toml,gds)
+VIEWS_TOP_SPEF       := $(patsubst $(ROOT)/%,%,$(RB_ECO_RESULTS))/6_final.spef
+VIEWS_TOP_OUT        := build/signoff/ruyigi_ilv_readback
+VIEWS_TOP_TIMING     := $(patsubst $(ROOT)/%,%,$(RB_ECO_REPORTS))/final/timing.rpt
+VIEWS_TOP_TIMING_ODB := $(patsubst $(ROOT)/%,%,$(RB_ECO_RESULTS))/6_final.odb

@@ -386,6 +386,8 @@ VIEWS_TOP_ODB     := $(call signoff_file,signoff/ruyigi_ilv.toml,odb)
 VIEWS_TOP_GDS     := $(call signoff_file,signoff/ruyigi_ilv.toml,gds)
 VIEWS_TOP_SPEF    := $(patsubst $(ROOT)/%,%,$(TOP_FINAL))/6_final.spef
 VIEWS_TOP_OUT     := build/signoff/ruyigi_ilv
+VIEWS_TOP_TIMING  := $(patsubst $(ROOT)/%,%,$(TOP_REPORTS))/final/timing.rpt
+VIEWS_TOP_TIMING_ODB := $(patsubst $(ROOT)/%,%,$(TOP_FINAL))/6_final.odb
 
 VIEWS_PART_VIEWS  := $(addprefix $(PART_VIEW_DIR)/, ilv_part.lef ilv_part_slow.lib ilv_part_typical.lib \
                        ilv_part_fast.lib)
@@ -505,11 +507,10 @@ views-list: $(VIEWS_FILES)
 	python3 scripts/sheets/views.py --views $(VIEWS) --work $(VIEWS_WORK) \
 	    --part-run $(VIEWS_PART_RUN) --part-commit $(VIEWS_PART_COMMIT) --part-report $(VIEWS_PART_OUT)/report.json \
 	    --top-run $(VIEWS_TOP_RUN) --top-commit $(VIEWS_TOP_COMMIT) --top-report $(VIEWS_TOP_OUT)/report.json \
-	    --top-timing $(patsubst $(ROOT)/%,%,$(TOP_REPORTS))/final/timing.rpt \
-	    --top-timing-odb $(patsubst $(ROOT)/%,%,$(TOP_FINAL))/6_final.odb
+	    --top-timing $(VIEWS_TOP_TIMING) --top-timing-odb $(VIEWS_TOP_TIMING_ODB)
 
 # The tables of the integration notes follow only a package that passes.
 views-package: views-list
-	$(MAKE) --no-print-directory check-package
+	$(MAKE) --no-print-directory check-package TOP_OUT=$(VIEWS_TOP_OUT)
 	mkdir -p doc/sheets
 	cp $(VIEWS_WORK)/views.rst $(VIEWS_WORK)/clock_arrival.rst $(VIEWS_WORK)/clock_pins.rst doc/sheets/
