@@ -91,17 +91,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Fillers make room for the new cells. The decaps of the release stay where
-# they are, since remove_fillers would take them too and the refill below
-# places fillers only.
-set fillers 0
-foreach inst [$block getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-        incr fillers
-    }
-}
-note "$fillers fillers removed"
+# Fillers and decaps go, as before the released route. The decaps of the
+# release were placed after its route (FILL_CELLS holds the RVT decaps), and
+# left in place they took the access points of released pins beside them
+# (DRT-1231 in the trials, at u_relay_south/east_llr[116] among others).
+remove_fillers
 
 # Every cell of the release keeps its place. The status changes before the
 # incremental global route starts, which would otherwise mark every net.
