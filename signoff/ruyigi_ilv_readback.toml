@@ -46,8 +46,19 @@ reason = "scan flip-flops are swapped in and chains stitched after synthesis"
 [frozen]
 start  = "build/ruyigi_ilv/signoff/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "read-back ECO of release 1.1: old status-word gates swept, st_data[13] added as a register"
+except = [
+    # gates of the old status word, swept (the ECO's report lists each)
+    "u_cfg/_1267_", "u_cfg/_1269_", "u_cfg/_1295_", "u_cfg/_1296_", "u_cfg/_1297_",
+    "u_cfg/_1299_", "u_cfg/_1300_", "u_cfg/_1301_", "u_cfg/_1303_", "u_cfg/_1304_",
+    "u_cfg/_1305_", "u_cfg/_1307_", "u_cfg/_1309_", "u_cfg/_1310_", "u_cfg/_1311_",
+    "u_cfg/_1312_", "u_cfg/_1313_", "u_cfg/_1314_", "u_cfg/_1315_", "u_cfg/_1316_",
+    "u_cfg/_1317_", "u_cfg/_1318_", "u_cfg/_1319_", "u_cfg/_1320_", "u_cfg/_1321_",
+    "u_cfg/_1322_", "u_cfg/_1345_", "u_cfg/_1346_", "u_cfg/_1366__5", "u_in/_1382_",
+    "u_in/_1385_", "u_in/_1392_", "u_in/_1396_", "u_in/_1398_",
+    # st_data[13], a register on the clock net of st_data[12]
+    "u_cfg/st_data*13*",
+]
+reason = "read-back ECO of release 1.1: the 34 gates that drove only the old status word are swept, and st_data[13], constant in 1.0, is a new register"
 
 # ----------------------------------------------------------------------------
 # Targets of the ECO
