@@ -25,6 +25,8 @@ ci:
 # whatever the one before gave, and the target fails if any failed. The
 # partition's and the released top's sign-offs run beside the flows that
 # follow them, and each sign-off run records its figures in runs/signoff.csv.
+# The top's sign-off starts once the partition's has ended, because its
+# check levels reads the partition's run, which empties its folder first.
 # Each step's start and end go to build/release/steps.log.
 RELEASE_LOG := $(BUILD)/release
 
@@ -42,7 +44,8 @@ signoff:
 	if $(MAKE) --no-print-directory top-final; then done_step top-flow pass; \
 	else done_step top-flow fail; failed="$$failed top-flow"; fi; \
 	step signoff-ruyigi_ilv; \
-	( signoff run signoff/ruyigi_ilv.toml --record -j 4 > $(RELEASE_LOG)/signoff_ruyigi_ilv.log 2>&1 ) & top_job=$$!; \
+	( while kill -0 $$part_job 2>/dev/null; do sleep 10; done; \
+	  signoff run signoff/ruyigi_ilv.toml --record -j 4 > $(RELEASE_LOG)/signoff_ruyigi_ilv.log 2>&1 ) & top_job=$$!; \
 	step eco-readback; \
 	if $(MAKE) --no-print-directory top-eco-readback; then done_step eco-readback pass; \
 	else done_step eco-readback fail; failed="$$failed eco-readback"; fi; \

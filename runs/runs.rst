@@ -184,3 +184,23 @@ figure that the stage does not give.
      - 0 (router), 0 (drc)
      - 29,463
      - records/r15_release.rst
+   * - R16
+     - both levels
+     - release 1.0 rebuilt from an empty build folder at 289ce6d: partition views equal to the committed ones, partition SIGNOFF PASS; top to ``6_final.odb`` with R15's route check; read-back ECO trials at global route and on the released route (router stops, DRT-1231)
+     - +2.07 (partition); +14.2 (top, flow check)
+     - 0
+     - +8.64; +1.1 (top, flow check)
+     - \-
+     - 0 (router)
+     - 29,551; 29,463
+     - records/r16_rebuild_readback_trials.rst
+   * - R17
+     - both levels, release 1.1
+     - release run at c6f3eb7: partition SIGNOFF PASS (recorded); top sign-off FAIL on ``levels`` alone (started beside the partition's run); read-back ECO patched (1,257 cells added, 34 removed), detailed route in progress
+     - +16.3 (ECO, before route)
+     - 0
+     - -1.0 (ECO session, both corners)
+     - \-
+     - in progress
+     - 30,686 (top, placed)
+     - records/r17_release.rst

@@ -12,37 +12,74 @@ spine and four placements of the hardened partition `ilv_part`.
 *The released top level, routed (run R15): the spine in the middle, the four
 placements of `ilv_part` around it, the demapper ports at the foot.*
 
-## Release 1.0
+## Releases
 
-**Status: both levels SIGNOFF PASS, every own check PASS.** Release 1.0 is
-commit `3437b76` (tag `v1.0`); later commits change only this README's
-wording. Its design, constraints and flow are those of commit `dcd65ef`, at which the release run R15 (`make signoff`) was made; the commits
-after it add only records, pictures, generated sheets and documents, none of
-which a flow stage reads. R15 gave SIGNOFF PASS at `ilv_part` (28 checks) and
-at `ruyigi_ilv` (31 checks), both recorded in `runs/signoff.csv`, and every
-own check of the project passed (`latency`, `xcheck`, `floorplan_top`,
-`slvt`, `insertion`, `flat_timing`, `ir_sum`, `scan`). `signoff run --release`
-on the same data gave SIGNOFF PASS at `ilv_part` (29 checks) and at
-`ruyigi_ilv` (32 checks, the record compared with `runs/signoff.csv`).
-The build folder began the session empty; the partition's stages were built
-earlier in the same session from the same inputs and found in the cache by
-content, and every top stage from placement on ran inside the release run
-(`runs/records/r15_release.rst`, step times in
-`runs/records/r15_release_steps.log`). `signoff/pending` is empty.
+Each release is named by its commit; the repository carries no tags.
+
+### Release 1.1 (in progress)
+
+Release 1.1 adds read-back of FORMAT and of the 64-entry noise-to-scale
+table on the status stream (opcodes 4 and 5, status word type 2'b11,
+interface specification sections 3 and 4.3), as a functional ECO of the
+released top. The partition, its views, the floorplan, the ports and every
+placed cell of 1.0 stay as they are. The locked RTL and benches of 1.0 are
+unchanged; the change is the patches in `eco/readback/`, which make applies
+to a copy in `build/readback/src`.
+
+**Status at the commit of this text: not signed off.** What was run:
+
+- The patched RTL passes all twelve bench runs of the ECO configuration
+  (`signoff run signoff/ruyigi_ilv_readback.toml --only
+  design,bench,coverage,mutants`): coverage 100% of lines and branches,
+  mutants 30 of 30 and 20 of 20 in control logic; the workload still gives
+  128 LLRs per cycle and a frame latency of 15 cycles. Its early check on
+  the patched synthesis passes, and the four-state check passes on it.
+- The cone comparison finds 16 changed endpoints (the D pins of
+  `st_data[15:0]` but `st_data[14]`, and the output `st_data[13]`, a tie cell
+  in 1.0). The ECO stage (`make top-eco-readback`) copies their cones into
+  the released final database: 1,257 cells added (1,256 gates and the
+  register `st_data[13]`), 34 gates swept, no released cell resized or
+  moved, 1,844 nets with changed pins. The new paths have at least 359 ps
+  of setup slack at SS and 27 ps of hold slack at FF in the ECO's own
+  timing of the extracted release.
+- The ECO's detailed route has not finished. The router stops at released
+  pins that lose their access points (DRT-1231); each stop starts a fresh
+  attempt with that pin's net unrouted (record
+  `runs/records/r16_rebuild_readback_trials.rst`, release run R17 in
+  `runs/records/r17_release.rst`). Until it ends, the ECO's sign-off, the
+  own checks on its data, the 1.1 package and the reading of its Liberty
+  models against flat timing have not run; `signoff/pending` lists them.
+
+### Release 1.0
+
+Release 1.0 is commit `3437b76`; later commits up to `289ce6d` change only
+the README's wording. Its design, constraints and flow are those of commit
+`dcd65ef`, at which the release run R15 (`make signoff`) gave SIGNOFF PASS
+at `ilv_part` (28 checks) and at `ruyigi_ilv` (31 checks), both recorded in
+`runs/signoff.csv`, with every own check passing (`runs/records/r15_release.rst`).
+`signoff run --release` on the same data passed at both levels. In this
+session the build folder began empty and release 1.0 was rebuilt from the
+checkout (R16): the partition's views came out equal to the committed ones
+byte for byte, its sign-off gave SIGNOFF PASS with R14's figures, and the
+top's route check gave R15's figures (setup +14.2 ps at SS, hold +1.1 ps at
+FF in the flow's timing, no router violation).
 
 ## Targets and results
 
 The targets of the specification are listed against the figure measured in
-the release run R15 at commit `dcd65ef` (the partition's layout is R14,
-signed off inside R15).
+the release run R15 of release 1.0 at commit `dcd65ef` (the partition's
+layout is R14, signed off inside R15). The rebuild R16 gave the same
+partition figures and the same top route check. Release 1.1 has no
+signed-off layout yet, so no row below is a figure of 1.1 except where it
+says so.
 
 | Target | Limit | Measured | Run or check | State |
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, 914 ps | 0 ps | partition +2.07 ps; top +4.49 ps (func), +6,781.6 ps (shift) | R15 sign-off | met |
 | Hold at FF | 0 ps | partition +8.64 ps; top +2.98 ps | R15 sign-off | met |
 | Flat setup and hold across both levels | 0 ps | setup +3.72 ps at SS, hold +2.98 ps at FF, every mode and corner | own check `flat_timing`, R15 | met |
-| Throughput | 128 LLRs per cycle | 128 | bench `workload`, R15 | met |
-| Frame latency | at most 48 cycles | 15 (CT_DEPTH 8) | bench `workload`, R15 | met |
+| Throughput | 128 LLRs per cycle | 128; 128 on the 1.1 RTL | bench `workload`, R15; 1.1 bench on the patched copy | met |
+| Frame latency | at most 48 cycles | 15 (CT_DEPTH 8); 15 on the 1.1 RTL | bench `workload`, R15; 1.1 bench | met |
 | Latency to the far partition's input register | at most 5 cycles | 4 | own check `latency`, R15 | met |
 | Clock insertion | at most 600 ps | both levels 486.9 ps at SS, 326.4 ps at FF | own check `insertion`, R15 | met |
 | Skew | at most 100 ps | both levels 95.2 ps at SS, 81.2 ps at FF | own check `insertion`, R15 | met |
@@ -54,7 +91,8 @@ signed off inside R15).
 | Power at TT, workload | none stated | 338.3 mW (each partition 79.5 mW; SRAMs counted at 5 mW each on top of Liberty, an estimate) | R15 sign-off `power` | reported |
 | Slew, capacitance, fanout | Liberty limits | clean at both levels | R15 sign-off | met |
 | Scan enable at SS | within a 10 ns shift cycle | worst arrival 1,063.1 ps from the port, slew 222.8 ps | R15, flow report `scan_enable.rpt` | met |
-| Function, coverage, mutants | sign-off bars | 100% lines and branches; mutants pass at both levels (partition 96.7% with one equivalent survivor) | R15 sign-off | met |
+| Function, coverage, mutants | sign-off bars | 100% lines and branches; mutants pass at both levels (partition 96.7% with one equivalent survivor); 1.1: 12 runs pass, 100% lines and branches, mutants 30/30 and 20/20 | R15 sign-off; 1.1 `--only design,bench,coverage,mutants` | met |
+| Read-back ECO size | set before the run in the ECO configuration: at most 1,400 cells added, 40 removed, 0 resized, 2,200 nets rerouted | 1,257 added, 34 removed, 0 resized, 2,037 nets (1,844 with changed pins, 193 of the scan-enable tree) | ECO stage, R17 (before its route ended) | route open |
 | Cells | about 115,000 | 115,474 logic cells across both levels in sign-off; placed 29,463 top and 4 x 29,551 | R15 | reported |
 
 Figures through the SRAMs rest on their typical-only timing views and are
@@ -79,11 +117,15 @@ platform of the flow scripts.
 | `make views VIEWS_PART_RUN=Rnn VIEWS_TOP_RUN=Rnn` | hand-off package of both levels in `build/views/` from the signed-off databases, checked by `make check-package` |
 | `make sheets` | decoder order sheet and pin order sheets in `doc/sheets/` |
 | `make checks` | the project's own checks across both levels |
-| `make signoff` | release run: both levels to GDS, sign-off of each (recorded), own checks; step times in `build/release/steps.log` |
+| `make signoff` | release run of 1.1: both levels of 1.0 to GDS and signed off, the read-back ECO, its sign-off and the own checks on its data; step times in `build/release/steps.log` |
+| `make readback-src`, `make readback-synth` | patched copy of the RTL and benches of 1.1 in `build/readback/src`, and the synthesis of its spine |
+| `make top-eco-readback` | read-back ECO of the released top's final database, routed, checked at each corner and written to GDS |
+| `make checks-readback` | the project's own checks on the ECO's data |
+| `make record-liberty_ports` | the block's Liberty models read in a wrapper and compared with flat timing per port group |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `scripts/sim.sh ruyigi_ilv_tb +test=workload` | one bench run in Verilator |
 | `scripts/ct_depth.sh` | both benches at CT_DEPTH 8, 16 and 32 |
-| `signoff run signoff/NAME.toml` | sign-off of one level |
+| `signoff run signoff/NAME.toml` | sign-off of one level (`ruyigi_ilv_readback` is release 1.1's top) |
 
 `build/` holds every result and is made anew by `make`.
 
@@ -96,13 +138,44 @@ platform of the flow scripts.
 | `sdc/` | constraints by level and mode |
 | `flow/` | flow library: shared scripts and the setup, floorplan, power grid and clock scripts of each level |
 | `signoff/` | sign-off configurations, locked limits, open items |
+| `eco/` | patches of release 1.1 to the locked RTL and benches |
 | `scripts/` | simulation, depth sweep, CI and the project's own checks |
 | `doc/` | design specification, interface specification, design review, integration notes |
 | `runs/` | table of runs, run records, pictures |
 
 ## Open items and known weaknesses
 
-Nothing stands in `signoff/pending`. The following are known.
+`signoff/pending` lists what release 1.1 has not yet met. The following are
+known besides.
+
+- The two thinnest paths of 1.0 stay as they are, since the RTL is frozen and
+  the ECO's cells are kept off both. The new cells drive only `st_data` and
+  load only register outputs, while the top's path starts at a port and
+  the partition's lies inside the partition. The top's worst setup path at SS (+4.5 ps) runs from the `dm_cfg`
+  port through the beat decode and a 117 ps hold buffer into the enable of
+  the clock gate `u_in/u_gate_noise`, whose enable sees 235 ps of slew from
+  a NAND2x2 driving 22 fF. Sampling `dm_noise` every cycle into a free
+  register and gating its copy with the registered start of frame a cycle
+  later would take the port off the gate's enable. The partition's worst
+  path (+2.07 ps) is `u_in/in_phase` broadcast through fanouts of 45, 26, 61
+  and 61 into `u_cls/cls_scale`, launched 45 ps late behind four delay
+  buffers at the root of the register tree. One copy of the register for
+  each group of scalers, clocked from a leaf ahead of the delay buffers,
+  would remove both causes.
+- The block's Liberty models carry no on-chip-variation derate. Read in a
+  wrapper at the partition level, they gave up to 45 ps more slack at the
+  inputs than flat timing with the 5% derates (16 groups and checks, 13
+  beyond the record's tolerance of 10 ps). With the derates removed on both
+  sides the setup figures agreed within 3.2 ps. The chip must apply the
+  derate to the block's arcs itself, or take the flat figures of the
+  integration notes.
+- Mutants drawn with another seed (`--seed 2`) leave two survivors in the
+  top's bench, both `pt_wr.frame_open` of 1.0 held at 1, which the top
+  cannot reach because the spine never forwards a beat outside a frame; the
+  partition's bench (`+test=abandon`) catches it. The default draw places no
+  mutant in the new read-back lines of `spn_cfg`; six faults placed there
+  by hand were each caught but one, which is equivalent (a read branch
+  ahead of the reset, unreachable because the input stage is reset).
 
 - Margins are thin: top setup +4.49 ps at SS (worst path `dm_cfg` to the
   clock gate of `u_in/u_gate_noise`, which carries a hold buffer of 117 ps
