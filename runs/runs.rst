@@ -196,7 +196,7 @@ figure that the stage does not give.
      - records/r16_rebuild_readback_trials.rst
    * - R17
      - both levels, release 1.1
-     - release run at c6f3eb7: partition SIGNOFF PASS (recorded); top sign-off FAIL on ``levels`` alone (started beside the partition's run); read-back ECO patched (1,257 cells added, 34 removed), detailed route in progress
+     - release run at c6f3eb7: partition SIGNOFF PASS (recorded); top sign-off FAIL on ``levels`` alone (started beside the partition's run), PASS when run again after it; read-back ECO patched (1,257 cells added, 34 removed), detailed route not converged (2,033 violations after round 7, in one 30 um square)
      - +16.3 (ECO, before route)
      - 0
      - -1.0 (ECO session, both corners)

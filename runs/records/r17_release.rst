@@ -19,7 +19,8 @@ partition sign-off         18:12:37     SIGNOFF PASS, 28 checks, R14's figures
 top flow                   18:12:37     cached (R16), 1 s
 top sign-off               18:12:38     SIGNOFF FAIL on ``levels`` alone (see
                                         below); run again at 19:10 after the
-                                        partition's run
+                                        partition's run: SIGNOFF PASS, 31 checks,
+                                        R15's figures (record unchanged)
 read-back ECO              18:12:38     patch and repair in 8 minutes; detailed
                                         route in its third attempt
 =========================  ===========  ==========================================
@@ -39,8 +40,10 @@ Every other check passed (30). R15 did not meet this because its top flow
 ran for hours between the two sign-offs. The release run now starts the
 top's sign-off once the partition's has ended. The failed run's figures,
 which it wrote to ``runs/signoff.csv`` without the partitions' power, were
-taken out again. A second run of the top's sign-off on the same data was
-started once the partition's run had passed.
+taken out again. A second run of the top's sign-off on the same data, started once the
+partition's run had passed, gave SIGNOFF PASS with 31 checks and the figures
+of R15 (setup +4.49 ps, hold +2.98 ps, 338.33 mW), and its record left
+``runs/signoff.csv`` unchanged.
 
 ECO
 ===
@@ -71,8 +74,22 @@ Attempt  Rounds                                          End
                                                          ``u_cfg/g_table[3].entries[25]/SI``
 2        16,433, 5,284                                   DRT-1231 at
                                                          ``u_in/beat_llr[643]/SI``
-3        16,434, 5,246, 4,689, 3,134                     running
+3        16,434, 5,246, 4,689, 3,134, 2,561, 2,308,      running at the commit of
+         2,175, 2,033                                    this record
 =======  ==============================================  =========================
+
+The third attempt passed the rounds where the first two stopped, but it
+converges slowly, about 6% a round. The router's report after round 5
+places the misses in one spot: of 2,151, 947 lie in the 10 um square at
+x = 130 to 140 um, y = 110 to 120 um, and all but 59 within 30 um of it, on
+M2 to M4 (EOL keep-out 927, shorts 722, spacing 240). That spot is in the
+spine above the foot, where the rotator's buses run north, and it is where
+the global placer gathered the new cells, at the mean of the 569 registers
+they read (the 512 table registers and the header bits). The next placement
+of the ECO must spread the cones over a larger area there, at a lower target
+density and routability-driven, or hold them in the foot beside the table
+registers by a region, and must be judged at global route by the overflow
+in that square before the router runs.
 
 Each stop is at a pin of an untouched released flip-flop whose net the
 router had to rip up. The fourth attempt is the last that the stage allows.

@@ -42,11 +42,15 @@ to a copy in `build/readback/src`.
   moved, 1,844 nets with changed pins. The new paths have at least 359 ps
   of setup slack at SS and 27 ps of hold slack at FF in the ECO's own
   timing of the extracted release.
-- The ECO's detailed route has not finished. The router stops at released
-  pins that lose their access points (DRT-1231); each stop starts a fresh
-  attempt with that pin's net unrouted (record
+- The ECO's detailed route has not finished. The router stopped at released
+  pins that lost their access points (DRT-1231); each stop starts a fresh
+  attempt with that pin's net unrouted, and the third attempt passed those
+  rounds but converged slowly (2,033 violations after round 7), nearly all
+  of them in a 30 um square of the spine above the foot where the placer
+  gathered the new cells among the rotator's buses (record
   `runs/records/r16_rebuild_readback_trials.rst`, release run R17 in
-  `runs/records/r17_release.rst`). Until it ends, the ECO's sign-off, the
+  `runs/records/r17_release.rst`). The ECO's placement must spread the
+  cones before the next run. Until it ends, the ECO's sign-off, the
   own checks on its data, the 1.1 package and the reading of its Liberty
   models against flat timing have not run; `signoff/pending` lists them.
 
@@ -60,9 +64,10 @@ at `ilv_part` (28 checks) and at `ruyigi_ilv` (31 checks), both recorded in
 `signoff run --release` on the same data passed at both levels. In this
 session the build folder began empty and release 1.0 was rebuilt from the
 checkout (R16): the partition's views came out equal to the committed ones
-byte for byte, its sign-off gave SIGNOFF PASS with R14's figures, and the
+byte for byte, its sign-off gave SIGNOFF PASS with R14's figures, the
 top's route check gave R15's figures (setup +14.2 ps at SS, hold +1.1 ps at
-FF in the flow's timing, no router violation).
+FF in the flow's timing, no router violation), and the top's sign-off on
+the rebuilt data gave SIGNOFF PASS with 31 checks and R15's figures (R17).
 
 ## Targets and results
 
