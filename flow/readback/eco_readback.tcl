@@ -383,6 +383,48 @@ foreach inst $new_insts {
 }
 note "[llength $new_insts] new cells placed, $joined of them in one of [llength $boxes] spine regions"
 
+# The new cells may be held to a fence (ECO_FENCE: x0 y0 x1 y1 in um, empty
+# for none): the region joins them in a group, each starts at its relaxed
+# place clamped into the fence, and the global placer spreads them inside
+# it. The fence and its group go again once the new cells are legal, and
+# the final database holds no region.
+set fence_region NULL
+set fence_group NULL
+if {[info exists ::env(ECO_FENCE)] && [string trim $::env(ECO_FENCE)] ne ""} {
+    lassign [lmap value $::env(ECO_FENCE) {ord::microns_to_dbu $value}] fx0 fy0 fx1 fy1
+    set fence_region [odb::dbRegion_create $block rb_fence]
+    $fence_region setRegionType INCLUSIVE
+    odb::dbBox_create $fence_region $fx0 $fy0 $fx1 $fy1
+    set fence_group [odb::dbGroup_create $fence_region rb_fence]
+    foreach inst $new_insts {
+        $fence_group addInst $inst
+        set box [$inst getBBox]
+        set x [expr {min(max([$box xMin], $fx0), $fx1 - [$box getDX])}]
+        set y [expr {min(max([$box yMin], $fy0), $fy1 - [$box getDY])}]
+        $inst setLocation $x $y
+    }
+    note "fence $::env(ECO_FENCE) um holds the [llength $new_insts] new cells"
+}
+proc drop_fence {} {
+    if {$::fence_group ne "NULL"} {
+        set outside 0
+        set region_box [lindex [$::fence_region getBoundaries] 0]
+        foreach inst [$::fence_group getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMin] < [$region_box xMin] || [$box xMax] > [$region_box xMax] ||
+                [$box yMin] < [$region_box yMin] || [$box yMax] > [$region_box yMax]} {
+                incr outside
+            }
+            $::fence_group removeInst $inst
+        }
+        odb::dbGroup_destroy $::fence_group
+        odb::dbRegion_destroy $::fence_region
+        set ::fence_group NULL
+        set ::fence_region NULL
+        note "fence removed, $outside new cells outside it"
+    }
+}
+
 # New cells keep a site clear on each side of them. Abutting a released cell,
 # a new cell's pins can take the access points that the released routes
 # use (DRT-1231 in the trial on the released route).
@@ -460,6 +502,7 @@ global_connect
 pad_new_cells
 detailed_placement
 check_placement -verbose
+drop_fence
 global_route -end_incremental {*}$grt_args -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_readback.rpt
 
 estimate_parasitics -global_routing

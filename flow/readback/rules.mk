@@ -93,6 +93,13 @@ RB_ECO_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_ORFS_VARS) 
                   RESULTS_DIR=$(RB_ECO_RESULTS) REPORTS_DIR=$(RB_ECO_REPORTS) LOG_DIR=$(RB_ECO)/logs
 RB_SCAN_NEIGHBOUR := u_cfg/st_data[12]
 RB_PLACE_DENSITY  := 0.6
+# The new cells are held below the rotator's area of the spine, between the
+# table registers (y 90 to 180 um) and the status register (y 2 to 6 um).
+# Placed freely, they gathered at the mean of the registers they read, among
+# the rotator's buses, where the released wires leave no room: R17's global
+# route overflowed 216 times there and its detailed route converged to some
+# 2,000 violations. Held here, the global route has no overflow (R18 trials).
+RB_FENCE          ?= 112 12 159 88
 RB_SIGNOFF     := $(RB_BUILD)/signoff
 
 .PHONY: top-eco-readback
@@ -101,7 +108,7 @@ top-eco-readback: $(RB_SIGNOFF)/final.odb $(RB_SIGNOFF)/final.gds $(RB_ECO_REPOR
 
 $(RB_STAMPS)/eco: $(RB_CONES)/patch.tcl FORCE
 	@$(STAMP) $@ $(RB_CONES)/patch.tcl flow/readback/eco_readback.tcl flow/readback/eco_route.tcl $(TOP_FLOW_SDC) \
-	    "neighbour=$(RB_SCAN_NEIGHBOUR)" "density=$(RB_PLACE_DENSITY)" $(TOP_SETTINGS)
+	    "neighbour=$(RB_SCAN_NEIGHBOUR)" "density=$(RB_PLACE_DENSITY)" "fence=$(RB_FENCE)" $(TOP_SETTINGS)
 
 # The router runs in a session of its own. A released pin that lost its
 # access point stops it before it writes anything (DRT-1231): the session
@@ -114,7 +121,8 @@ $(RB_ECO_RESULTS)/5_4_readback_routed.odb: $(TOP_FINAL)/6_final.odb $(RB_STAMPS)
 	rm -f $@ $(RB_ECO_RESULTS)/5_4_readback_placed.odb $(RB_ECO_REPORTS)/5_route_drc.rpt
 	ECO_PRE_ODB=readback_pre.odb ECO_PRE_SDC=readback_pre.sdc ECO_PATCH=$(RB_CONES)/patch.tcl \
 	    ECO_SPEF=$(TOP_FINAL)/6_final.spef ECO_FLOW_SDC=$(ROOT)/sdc/ruyigi_ilv.flow.sdc \
-	    ECO_SCAN_NEIGHBOUR='$(RB_SCAN_NEIGHBOUR)' ECO_PLACE_DENSITY=$(RB_PLACE_DENSITY) ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
+	    ECO_SCAN_NEIGHBOUR='$(RB_SCAN_NEIGHBOUR)' ECO_PLACE_DENSITY=$(RB_PLACE_DENSITY) ECO_FENCE='$(RB_FENCE)' \
+	    ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
 	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_readback.tcl RUN_LOG_NAME_STEM=5_4_readback
 	test -s $(RB_ECO_RESULTS)/5_4_readback_placed.odb
 	: > $(RB_ECO_RESULTS)/free_pins.txt
@@ -182,6 +190,55 @@ $(RB_BUILD)/ruyigi_ilv_readback_route.png: $(RB_ECO_RESULTS)/6_final.odb $(TOP_S
 	IMAGE_ODB=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=route_image
 	test -s $@
+
+# ----------------------------------------------------------------------------
+# Trials of the ECO's placement, judged at global route
+# ----------------------------------------------------------------------------
+# make readback-trial RB_TRIAL=name RB_FENCE='x0 y0 x1 y1' runs the ECO's
+# patch, placement and repair on the released database into
+# build/readback/trial/name, and judges the placement. make readback-judge
+# JUDGE_ODB=path judges any placed database (the released one for a
+# baseline): a global route of the nets without wires over what the
+# released wires leave (grt_judge.tcl), its
+# congestion markers counted in the spine's rotator area by
+# congestion_bins.py. Neither is part of the release run.
+RB_TRIAL     ?= trial
+RB_TRIAL_DIR  = $(abspath $(RB_BUILD)/trial/$(RB_TRIAL))
+JUDGE_ODB    ?= $(RB_TRIAL_DIR)/5_4_readback_placed.odb
+JUDGE_DIR    ?= $(dir $(JUDGE_ODB))judge
+JUDGE_ABS     = $(abspath $(JUDGE_DIR))
+JUDGE_BOX    := 110 100 160 160
+RB_JUDGE_THREADS := 4
+
+.PHONY: readback-trial readback-judge
+readback-trial: $(RB_CONES)/patch.tcl
+	rm -rf $(RB_TRIAL_DIR)
+	mkdir -p $(RB_TRIAL_DIR)
+	cp $(TOP_FINAL)/6_final.odb $(RB_TRIAL_DIR)/readback_pre.odb
+	cp $(TOP_FINAL)/6_final.sdc $(RB_TRIAL_DIR)/readback_pre.sdc
+	ECO_PRE_ODB=readback_pre.odb ECO_PRE_SDC=readback_pre.sdc ECO_PATCH=$(RB_CONES)/patch.tcl \
+	    ECO_SPEF=$(TOP_FINAL)/6_final.spef ECO_FLOW_SDC=$(ROOT)/sdc/ruyigi_ilv.flow.sdc \
+	    ECO_SCAN_NEIGHBOUR='$(RB_SCAN_NEIGHBOUR)' ECO_PLACE_DENSITY=$(RB_PLACE_DENSITY) ECO_FENCE='$(RB_FENCE)' \
+	    ECO_REPORT=$(RB_TRIAL_DIR)/eco.rpt \
+	    $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_ORFS_VARS) NUM_CORES=$(RB_JUDGE_THREADS) \
+	        RESULTS_DIR=$(RB_TRIAL_DIR) REPORTS_DIR=$(RB_TRIAL_DIR) LOG_DIR=$(RB_TRIAL_DIR) \
+	        run RUN_SCRIPT=$(ROOT)/flow/readback/eco_readback.tcl RUN_LOG_NAME_STEM=5_4_readback
+	$(MAKE) --no-print-directory readback-judge JUDGE_ODB=$(RB_TRIAL_DIR)/5_4_readback_placed.odb
+
+readback-judge:
+	test -s $(JUDGE_ODB)
+	mkdir -p $(JUDGE_DIR)
+	cp $(JUDGE_ODB) $(JUDGE_DIR)/judge.odb
+	cp $(basename $(JUDGE_ODB)).sdc $(JUDGE_DIR)/judge.sdc
+	rm -f $(JUDGE_DIR)/congestion.rpt
+	GRT_JUDGE_ODB=judge.odb GRT_JUDGE_SDC=judge.sdc GRT_JUDGE_REPORT=$(JUDGE_ABS)/congestion.rpt \
+	    $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_ORFS_VARS) NUM_CORES=$(RB_JUDGE_THREADS) \
+	        RESULTS_DIR=$(JUDGE_ABS) REPORTS_DIR=$(JUDGE_ABS) LOG_DIR=$(JUDGE_ABS) \
+	        run RUN_SCRIPT=$(ROOT)/flow/readback/grt_judge.tcl RUN_LOG_NAME_STEM=judge
+	grep -q '^complete$$' $(JUDGE_DIR)/judge.log
+	test -f $(JUDGE_DIR)/congestion.rpt
+	grep -A12 'Final congestion report' $(JUDGE_DIR)/judge.log
+	python3 flow/readback/congestion_bins.py $(JUDGE_DIR)/congestion.rpt $(JUDGE_BOX)
 
 # ----------------------------------------------------------------------------
 # Hand-off package of release 1.1
