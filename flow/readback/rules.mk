@@ -100,6 +100,9 @@ RB_PLACE_DENSITY  := 0.6
 # route overflowed 216 times there and its detailed route converged to some
 # 2,000 violations. Held here, the global route has no overflow (R18 trials).
 RB_FENCE          ?= 112 12 159 88
+# R18's route reached 31 misses in round 7 and 12 in round 8, which stayed
+# for ten more rounds of several minutes each.
+RB_ROUTE_END_ITER := 8
 RB_SIGNOFF     := $(RB_BUILD)/signoff
 
 .PHONY: top-eco-readback
@@ -107,13 +110,19 @@ top-eco-readback: $(RB_SIGNOFF)/final.odb $(RB_SIGNOFF)/final.gds $(RB_ECO_REPOR
                   $(RB_BUILD)/ruyigi_ilv_readback_route.png
 
 $(RB_STAMPS)/eco: $(RB_CONES)/patch.tcl FORCE
-	@$(STAMP) $@ $(RB_CONES)/patch.tcl flow/readback/eco_readback.tcl flow/readback/eco_route.tcl $(TOP_FLOW_SDC) \
-	    "neighbour=$(RB_SCAN_NEIGHBOUR)" "density=$(RB_PLACE_DENSITY)" "fence=$(RB_FENCE)" $(TOP_SETTINGS)
+	@$(STAMP) $@ $(RB_CONES)/patch.tcl flow/readback/eco_readback.tcl flow/readback/eco_route.tcl \
+	    flow/readback/eco_clean.tcl flow/readback/free_pins.txt $(TOP_FLOW_SDC) \
+	    "neighbour=$(RB_SCAN_NEIGHBOUR)" "density=$(RB_PLACE_DENSITY)" "fence=$(RB_FENCE)" \
+	    "end_iter=$(RB_ROUTE_END_ITER)" $(TOP_SETTINGS)
 
 # The router runs in a session of its own. A released pin that lost its
 # access point stops it before it writes anything (DRT-1231): the session
-# adds the pin to free_pins.txt, and the next attempt starts with that net
-# unrouted, at most four attempts.
+# adds the pins it named to free_pins.txt, and the next attempt starts with
+# their nets unrouted, at most four attempts. The list starts from
+# flow/readback/free_pins.txt, the pins that stopped earlier runs. The
+# router's rounds end at RB_ROUTE_END_ITER; nets that still have misses are
+# routed again in up to two sessions of eco_clean.tcl, the second of which
+# also takes a missed net's non-default rule off.
 $(RB_ECO_RESULTS)/5_4_readback_routed.odb: $(TOP_FINAL)/6_final.odb $(RB_STAMPS)/eco
 	mkdir -p $(RB_ECO_RESULTS) $(RB_ECO_REPORTS) $(RB_ECO)/logs
 	cp $(TOP_FINAL)/6_final.odb $(RB_ECO_RESULTS)/readback_pre.odb
@@ -125,15 +134,24 @@ $(RB_ECO_RESULTS)/5_4_readback_routed.odb: $(TOP_FINAL)/6_final.odb $(RB_STAMPS)
 	    ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
 	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_readback.tcl RUN_LOG_NAME_STEM=5_4_readback
 	test -s $(RB_ECO_RESULTS)/5_4_readback_placed.odb
-	: > $(RB_ECO_RESULTS)/free_pins.txt
+	cp flow/readback/free_pins.txt $(RB_ECO_RESULTS)/free_pins.txt
 	for attempt in 1 2 3 4; do \
 	    pins=$$(wc -l < $(RB_ECO_RESULTS)/free_pins.txt); \
 	    ECO_PLACED=5_4_readback_placed.odb ECO_FREE_PINS=$(RB_ECO_RESULTS)/free_pins.txt \
-	    ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
+	    ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt ECO_ROUTE_END_ITER=$(RB_ROUTE_END_ITER) \
 	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_route.tcl RUN_LOG_NAME_STEM=5_5_readback_route \
 	        && break; \
 	    [ $$(wc -l < $(RB_ECO_RESULTS)/free_pins.txt) -gt $$pins ] || exit 1; \
 	    [ $$attempt -lt 4 ] || exit 1; \
+	done
+	test -s $(RB_ECO_RESULTS)/5_4_readback_routed.odb
+	for round in 1 2; do \
+	    test -f $(RB_ECO_REPORTS)/5_route_drc.rpt || exit 1; \
+	    grep -q 'violation type' $(RB_ECO_REPORTS)/5_route_drc.rpt || break; \
+	    cp $(RB_ECO_REPORTS)/5_route_drc.rpt $(RB_ECO_REPORTS)/5_route_drc_before_clean_$$round.rpt; \
+	    ECO_CLEAN_ROUND=$$round ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt ECO_ROUTE_END_ITER=$(RB_ROUTE_END_ITER) \
+	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_clean.tcl RUN_LOG_NAME_STEM=5_5_readback_clean_$$round \
+	        || exit 1; \
 	done
 	test -s $@
 
@@ -224,6 +242,25 @@ readback-trial: $(RB_CONES)/patch.tcl
 	        RESULTS_DIR=$(RB_TRIAL_DIR) REPORTS_DIR=$(RB_TRIAL_DIR) LOG_DIR=$(RB_TRIAL_DIR) \
 	        run RUN_SCRIPT=$(ROOT)/flow/readback/eco_readback.tcl RUN_LOG_NAME_STEM=5_4_readback
 	$(MAKE) --no-print-directory readback-judge JUDGE_ODB=$(RB_TRIAL_DIR)/5_4_readback_placed.odb
+
+# make readback-trial-route RB_TRIAL=name routes a trial's placement in the
+# trial's folder, as the ECO stage does (one session an attempt).
+.PHONY: readback-trial-route
+readback-trial-route:
+	test -s $(RB_TRIAL_DIR)/5_4_readback_placed.odb
+	cp flow/readback/free_pins.txt $(RB_TRIAL_DIR)/free_pins.txt
+	for attempt in 1 2 3 4; do \
+	    pins=$$(wc -l < $(RB_TRIAL_DIR)/free_pins.txt); \
+	    ECO_PLACED=5_4_readback_placed.odb ECO_FREE_PINS=$(RB_TRIAL_DIR)/free_pins.txt \
+	    ECO_REPORT=$(RB_TRIAL_DIR)/eco.rpt ECO_ROUTE_END_ITER=$(RB_ROUTE_END_ITER) \
+	    $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_ORFS_VARS) \
+	        RESULTS_DIR=$(RB_TRIAL_DIR) REPORTS_DIR=$(RB_TRIAL_DIR) LOG_DIR=$(RB_TRIAL_DIR) \
+	        run RUN_SCRIPT=$(ROOT)/flow/readback/eco_route.tcl RUN_LOG_NAME_STEM=5_5_readback_route \
+	        && break; \
+	    [ $$(wc -l < $(RB_TRIAL_DIR)/free_pins.txt) -gt $$pins ] || exit 1; \
+	    [ $$attempt -lt 4 ] || exit 1; \
+	done
+	test -s $(RB_TRIAL_DIR)/5_4_readback_routed.odb
 
 readback-judge:
 	test -s $(JUDGE_ODB)
