@@ -204,3 +204,13 @@ figure that the stage does not give.
      - in progress
      - 30,686 (top, placed)
      - records/r17_release.rst
+   * - R18
+     - both levels, release 1.1
+     - release run at 2d3871d: partition and top SIGNOFF PASS (R14 and R15 figures); ECO cells held by a fence below the rotator's area (global route of the new nets: 0 overflow, R17's placement 216); route in four attempts (DRT-1231 stops), 12 misses (Rect Only on four clock nets' wide wires) from round 9 to 16, stopped by hand
+     - +16.3 (ECO, before route)
+     - 0
+     - -1.0 (ECO session, both corners); new paths +71.9 at FF
+     - 0 (ECO's new nets)
+     - 12 (router, stopped)
+     - 30,687 (top, placed)
+     - records/r18_release_fence.rst
