@@ -1,16 +1,20 @@
 # ============================================================================
 # eco_clean.tcl : the ECO's nets with router misses, routed again
 # ============================================================================
-# Environment: ECO_CLEAN_ROUND (1 or 2), ECO_REPORT. Reads the routed
-# database of eco_route.tcl and the router's report of its misses
-# (REPORTS_DIR/5_route_drc.rpt). Each net named in a miss loses its wires
-# and is routed again; in the second round a net that still has a miss also
-# loses its non-default rule, as the released top's own ECO did for the
-# trunk net whose wide wire the router could not fit. The report is written
-# again, and the database replaces the routed one.
+# Environment: ECO_CLEAN_IN and ECO_CLEAN_OUT (databases in RESULTS_DIR),
+# ECO_CLEAN_DRC (the router's report of misses, read and written again),
+# ECO_CLEAN_ROUND (1 or 2), ECO_FREE_PINS (pins whose nets also lose their
+# wires), ECO_ROUTE_END_ITER, ECO_REPORT.
+#
+# Each net named in a miss loses its wires and is routed again; in the
+# second round a net that still has a miss also loses its non-default rule,
+# as the released top's own ECO did for the trunk net whose wide wire the
+# router could not fit. A released pin without an access point stops the
+# router here as in eco_route.tcl (DRT-1231): the pins it names go to
+# ECO_FREE_PINS and the session ends with code 3 for another attempt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_readback_routed.odb 5_4_readback_routed.sdc
+load_design $::env(ECO_CLEAN_IN) [file rootname $::env(ECO_CLEAN_IN)].sdc
 
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) a]
@@ -20,43 +24,63 @@ proc note {text} {
     utl::info FLW 995 $text
 }
 set round $::env(ECO_CLEAN_ROUND)
-set drc_file $::env(REPORTS_DIR)/5_route_drc.rpt
+set drc_file $::env(ECO_CLEAN_DRC)
+
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { set net [$::block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} {
+        utl::error FLW 997 "Net $name of the router's report is not in the database."
+    }
+    return $net
+}
 
 set stream [open $drc_file r]
 set text [read $stream]
 close $stream
-set markers [regexp -all -inline {violation type:} $text]
-set names [lsort -unique [regexp -all -inline {net:\S+} $text]]
-if {[llength $markers] == 0} {
+set markers [llength [regexp -all -inline {violation type:} $text]]
+if {$markers == 0} {
     utl::error FLW 996 "The router's report names no miss; nothing to route again."
 }
-
-set nets {}
-foreach entry $names {
-    set name [string range $entry 4 end]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-    if {$net eq "NULL"} {
-        utl::error FLW 997 "Net $name of the router's report is not in the database."
-    }
+set nets [dict create]
+foreach entry [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+    set net [find_net [string range $entry 4 end]]
     if {[$net getSigType] in {POWER GROUND}} {
-        utl::error FLW 998 "A miss names supply net $name, which the ECO does not route."
+        utl::error FLW 998 "A miss names supply net [$net getName], which the ECO does not route."
     }
-    lappend nets $net
+    dict set nets [$net getName] $net
 }
-note "clean round $round: [llength $markers] misses on [llength $nets] nets"
+note "clean round $round: $markers misses on [dict size $nets] nets"
+
+set free_pins {}
+set stream [open $::env(ECO_FREE_PINS) r]
+foreach line [split [read $stream] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} { lappend free_pins $line }
+}
+close $stream
+foreach pin $free_pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 999 "Pin $pin of an earlier attempt is not in the database."
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    note "net [$net getName] of pin $pin loses its wires"
+    dict set nets [$net getName] $net
+}
 
 set grt_args {-congestion_iterations 5 -critical_nets_percentage 0}
 global_route -start_incremental {*}$grt_args
-foreach net $nets {
+dict for {name net} $nets {
     if {$round >= 2 && [$net getNonDefaultRule] ne "NULL"} {
-        note "net [$net getName] loses its non-default rule [[$net getNonDefaultRule] getName]"
+        note "net $name loses its non-default rule [[$net getNonDefaultRule] getName]"
         $net setNonDefaultRule NULL
     }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    note "net [$net getName] loses its wires"
+    note "net $name loses its wires"
 }
 global_route -end_incremental {*}$grt_args
 
@@ -70,8 +94,29 @@ if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)] && $::env(VIA_IN_PIN_MIN_LAYER) ne
 if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)] && $::env(VIA_IN_PIN_MAX_LAYER) ne ""} {
     lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-file delete $drc_file
-detailed_route {*}$route_args
+set log_file [file join $::env(LOG_DIR) 5_5_readback_clean_$round.log]
+set log_start [file size $log_file]
+if {[catch {detailed_route {*}$route_args} message]} {
+    set stream [open $log_file r]
+    seek $stream $log_start
+    set text [read $stream]
+    close $stream
+    set found {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        if {$pin ni $free_pins && $pin ni $found} { lappend found $pin }
+    }
+    if {![string match *DRT-1231* $message] || [llength $found] == 0} {
+        utl::error FLW 994 "Detailed route failed: $message"
+    }
+    set stream [open $::env(ECO_FREE_PINS) a]
+    foreach pin $found {
+        puts $stream $pin
+        note "pin $pin had no access point"
+    }
+    close $stream
+    close $report
+    exit 3
+}
 set left "unknown (no report)"
 if {[file exists $drc_file]} {
     set stream [open $drc_file r]
@@ -82,6 +127,6 @@ note "clean round $round: $left misses left"
 
 global_connect
 check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_4_readback_routed.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_readback_routed.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_CLEAN_OUT)
+orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_CLEAN_OUT)].sdc
 close $report

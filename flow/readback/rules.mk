@@ -111,18 +111,19 @@ top-eco-readback: $(RB_SIGNOFF)/final.odb $(RB_SIGNOFF)/final.gds $(RB_ECO_REPOR
 
 $(RB_STAMPS)/eco: $(RB_CONES)/patch.tcl FORCE
 	@$(STAMP) $@ $(RB_CONES)/patch.tcl flow/readback/eco_readback.tcl flow/readback/eco_route.tcl \
-	    flow/readback/eco_clean.tcl flow/readback/free_pins.txt $(TOP_FLOW_SDC) \
+	    flow/readback/free_pins.txt $(TOP_FLOW_SDC) \
 	    "neighbour=$(RB_SCAN_NEIGHBOUR)" "density=$(RB_PLACE_DENSITY)" "fence=$(RB_FENCE)" \
 	    "end_iter=$(RB_ROUTE_END_ITER)" $(TOP_SETTINGS)
+
+$(RB_STAMPS)/clean: FORCE
+	@$(STAMP) $@ flow/readback/eco_clean.tcl "end_iter=$(RB_ROUTE_END_ITER)" $(TOP_SETTINGS)
 
 # The router runs in a session of its own. A released pin that lost its
 # access point stops it before it writes anything (DRT-1231): the session
 # adds the pins it named to free_pins.txt, and the next attempt starts with
 # their nets unrouted, at most four attempts. The list starts from
 # flow/readback/free_pins.txt, the pins that stopped earlier runs. The
-# router's rounds end at RB_ROUTE_END_ITER; nets that still have misses are
-# routed again in up to two sessions of eco_clean.tcl, the second of which
-# also takes a missed net's non-default rule off.
+# router's rounds end at RB_ROUTE_END_ITER.
 $(RB_ECO_RESULTS)/5_4_readback_routed.odb: $(TOP_FINAL)/6_final.odb $(RB_STAMPS)/eco
 	mkdir -p $(RB_ECO_RESULTS) $(RB_ECO_REPORTS) $(RB_ECO)/logs
 	cp $(TOP_FINAL)/6_final.odb $(RB_ECO_RESULTS)/readback_pre.odb
@@ -144,18 +145,42 @@ $(RB_ECO_RESULTS)/5_4_readback_routed.odb: $(TOP_FINAL)/6_final.odb $(RB_STAMPS)
 	    [ $$(wc -l < $(RB_ECO_RESULTS)/free_pins.txt) -gt $$pins ] || exit 1; \
 	    [ $$attempt -lt 4 ] || exit 1; \
 	done
-	test -s $(RB_ECO_RESULTS)/5_4_readback_routed.odb
-	for round in 1 2; do \
-	    test -f $(RB_ECO_REPORTS)/5_route_drc.rpt || exit 1; \
-	    grep -q 'violation type' $(RB_ECO_REPORTS)/5_route_drc.rpt || break; \
-	    cp $(RB_ECO_REPORTS)/5_route_drc.rpt $(RB_ECO_REPORTS)/5_route_drc_before_clean_$$round.rpt; \
-	    ECO_CLEAN_ROUND=$$round ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt ECO_ROUTE_END_ITER=$(RB_ROUTE_END_ITER) \
-	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_clean.tcl RUN_LOG_NAME_STEM=5_5_readback_clean_$$round \
-	        || exit 1; \
-	done
+	test -f $(RB_ECO_REPORTS)/5_route_drc.rpt
 	test -s $@
 
-$(RB_ECO_RESULTS)/5_route.odb: $(RB_ECO_RESULTS)/5_4_readback_routed.odb $(TOP_STAMPS)/eco_check
+# Nets that still have misses lose their wires and are routed again, in up
+# to two rounds (eco_clean.tcl), the second of which also takes a missed
+# net's non-default rule off. Each round is a session of its own; a stop at
+# a released pin without an access point (DRT-1231) adds the pins it named
+# to clean_pins.txt, whose nets then lose their wires too, at most six
+# attempts a round. The misses left are in 5_clean_drc.rpt.
+$(RB_ECO_RESULTS)/5_4_readback_clean.odb: $(RB_ECO_RESULTS)/5_4_readback_routed.odb $(RB_STAMPS)/clean
+	rm -f $@ $(RB_ECO_RESULTS)/5_4_readback_clean_*.odb
+	cp $(RB_ECO_REPORTS)/5_route_drc.rpt $(RB_ECO_REPORTS)/5_clean_drc.rpt
+	: > $(RB_ECO_RESULTS)/clean_pins.txt
+	input=5_4_readback_routed.odb; \
+	for round in 1 2; do \
+	    grep -q 'violation type' $(RB_ECO_REPORTS)/5_clean_drc.rpt || break; \
+	    cp $(RB_ECO_REPORTS)/5_clean_drc.rpt $(RB_ECO_REPORTS)/5_clean_drc_before_$$round.rpt; \
+	    for attempt in 1 2 3 4 5 6; do \
+	        pins=$$(wc -l < $(RB_ECO_RESULTS)/clean_pins.txt); \
+	        cp $(RB_ECO_REPORTS)/5_clean_drc_before_$$round.rpt $(RB_ECO_REPORTS)/5_clean_drc.rpt; \
+	        ECO_CLEAN_IN=$$input ECO_CLEAN_OUT=5_4_readback_clean_$$round.odb ECO_CLEAN_ROUND=$$round \
+	        ECO_CLEAN_DRC=$(RB_ECO_REPORTS)/5_clean_drc.rpt ECO_FREE_PINS=$(RB_ECO_RESULTS)/clean_pins.txt \
+	        ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt ECO_ROUTE_END_ITER=$(RB_ROUTE_END_ITER) \
+	        $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_clean.tcl RUN_LOG_NAME_STEM=5_5_readback_clean_$$round \
+	            && break; \
+	        [ $$(wc -l < $(RB_ECO_RESULTS)/clean_pins.txt) -gt $$pins ] || exit 1; \
+	        [ $$attempt -lt 6 ] || exit 1; \
+	    done; \
+	    test -s $(RB_ECO_RESULTS)/5_4_readback_clean_$$round.odb || exit 1; \
+	    input=5_4_readback_clean_$$round.odb; \
+	done; \
+	cp $(RB_ECO_RESULTS)/$$input $@; \
+	cp $(RB_ECO_RESULTS)/$$(basename $$input .odb).sdc $(RB_ECO_RESULTS)/5_4_readback_clean.sdc
+	test -f $(RB_ECO_REPORTS)/5_clean_drc.rpt
+
+$(RB_ECO_RESULTS)/5_route.odb: $(RB_ECO_RESULTS)/5_4_readback_clean.odb $(TOP_STAMPS)/eco_check
 	rm -f $@ $(RB_ECO_REPORTS)/eco_check.rpt $(RB_ECO_RESULTS)/readback_after.spef
 	EXTRACT_ODB=$< EXTRACT_SPEF=$(RB_ECO_RESULTS)/readback_after.spef \
 	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_readback_extract
@@ -168,8 +193,8 @@ $(RB_ECO_RESULTS)/5_route.odb: $(RB_ECO_RESULTS)/5_4_readback_routed.odb $(TOP_S
 	    grep -q '^complete$$' $(RB_ECO_REPORTS)/eco_check_$$corner.log || exit 1; \
 	    grep '^RESULT ' $(RB_ECO_REPORTS)/eco_check_$$corner.log >> $(RB_ECO_REPORTS)/eco_check.rpt; \
 	done
-	test -f $(RB_ECO_REPORTS)/5_route_drc.rpt
-	router=$$(grep -c 'violation type' $(RB_ECO_REPORTS)/5_route_drc.rpt || true); \
+	test -f $(RB_ECO_REPORTS)/5_clean_drc.rpt
+	router=$$(grep -c 'violation type' $(RB_ECO_REPORTS)/5_clean_drc.rpt || true); \
 	echo "RESULT route router_violations $$router" >> $(RB_ECO_REPORTS)/eco_check.rpt
 	cat $(RB_ECO_REPORTS)/eco.rpt $(RB_ECO_REPORTS)/eco_check.rpt
 	awk '$$1 != "RESULT" { bad = 1 } \
@@ -177,7 +202,7 @@ $(RB_ECO_RESULTS)/5_route.odb: $(RB_ECO_RESULTS)/5_4_readback_routed.odb $(TOP_S
 	     $$3 ~ /violations$$/ && $$4 != 0 { bad = 1 } \
 	     END { exit bad }' $(RB_ECO_REPORTS)/eco_check.rpt
 	test $$(grep -c '^RESULT ' $(RB_ECO_REPORTS)/eco_check.rpt) -eq 13
-	cp $(RB_ECO_RESULTS)/5_4_readback_routed.sdc $(RB_ECO_RESULTS)/5_route.sdc
+	cp $(RB_ECO_RESULTS)/5_4_readback_clean.sdc $(RB_ECO_RESULTS)/5_route.sdc
 	cp $< $@
 
 # Final database, GDS, reports and picture, as for the released top
