@@ -287,6 +287,23 @@ readback-trial-route:
 	done
 	test -s $(RB_TRIAL_DIR)/5_4_readback_routed.odb
 
+# make readback-trial-clean RB_TRIAL=name RB_CLEAN_ROUND=n runs one
+# clean-up session (eco_clean.tcl) on the trial folder's routed database,
+# with its 5_clean_drc.rpt and clean_pins.txt.
+RB_CLEAN_ROUND ?= 1
+.PHONY: readback-trial-clean
+readback-trial-clean:
+	test -s $(RB_TRIAL_DIR)/5_4_readback_routed.odb
+	test -f $(RB_TRIAL_DIR)/5_clean_drc.rpt
+	touch $(RB_TRIAL_DIR)/clean_pins.txt
+	ECO_CLEAN_IN=5_4_readback_routed.odb ECO_CLEAN_OUT=5_4_readback_clean_$(RB_CLEAN_ROUND).odb \
+	ECO_CLEAN_ROUND=$(RB_CLEAN_ROUND) ECO_CLEAN_DRC=$(RB_TRIAL_DIR)/5_clean_drc.rpt \
+	ECO_FREE_PINS=$(RB_TRIAL_DIR)/clean_pins.txt ECO_REPORT=$(RB_TRIAL_DIR)/eco.rpt \
+	ECO_ROUTE_END_ITER=$(RB_ROUTE_END_ITER) \
+	    $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_ORFS_VARS) \
+	        RESULTS_DIR=$(RB_TRIAL_DIR) REPORTS_DIR=$(RB_TRIAL_DIR) LOG_DIR=$(RB_TRIAL_DIR) \
+	        run RUN_SCRIPT=$(ROOT)/flow/readback/eco_clean.tcl RUN_LOG_NAME_STEM=5_5_readback_clean_$(RB_CLEAN_ROUND)
+
 readback-judge:
 	test -s $(JUDGE_ODB)
 	mkdir -p $(JUDGE_DIR)
