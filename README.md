@@ -37,22 +37,39 @@ to a copy in `build/readback/src`.
 - The cone comparison finds 16 changed endpoints (the D pins of
   `st_data[15:0]` but `st_data[14]`, and the output `st_data[13]`, a tie cell
   in 1.0). The ECO stage (`make top-eco-readback`) copies their cones into
-  the released final database: 1,257 cells added (1,256 gates and the
-  register `st_data[13]`), 34 gates swept, no released cell resized or
-  moved, 1,844 nets with changed pins. The new paths have at least 359 ps
-  of setup slack at SS and 27 ps of hold slack at FF in the ECO's own
-  timing of the extracted release.
-- The ECO's detailed route has not finished. The router stopped at released
-  pins that lost their access points (DRT-1231); each stop starts a fresh
-  attempt with that pin's net unrouted, and the third attempt passed those
-  rounds but converged slowly (2,033 violations after round 7), nearly all
-  of them in a 30 um square of the spine above the foot where the placer
-  gathered the new cells among the rotator's buses (record
-  `runs/records/r16_rebuild_readback_trials.rst`, release run R17 in
-  `runs/records/r17_release.rst`). The ECO's placement must spread the
-  cones before the next run. Until it ends, the ECO's sign-off, the
-  own checks on its data, the 1.1 package and the reading of its Liberty
-  models against flat timing have not run; `signoff/pending` lists them.
+  the released final database: 1,258 cells added (1,256 gates, the
+  register `st_data[13]` and one repair buffer), 34 gates swept, no
+  released cell resized or moved, 1,845 nets with changed pins (R19). The
+  new paths have at least 359 ps of setup slack at SS and 71 ps of hold
+  slack at FF in the ECO's own timing of the extracted release.
+- CI (`.ci/run`) passed in a fresh clone with an empty HOME in 6 min 29 s
+  at commit `238c568` (11 steps, among them the ECO configuration's design,
+  bench, mutants, coverage and early checks on the patched copy). The
+  clone stood outside the project's folder, so sign-off's lock comparison
+  found no lock there and reported not applicable.
+- The ECO's placement holds the new cells in a fence below the rotator's
+  area of the spine (x 112 to 159 um, y 12 to 88 um), between the table
+  registers and the status register. Placed freely (R17), they gathered
+  among the rotator's buses, where the global route of the new nets
+  overflowed 216 times and the detailed route stalled at about 2,000
+  misses; fenced, the global route has no overflow (`make readback-judge`,
+  R18), and the detailed route falls from 12,939 misses to 19 in nine
+  rounds, 48 minutes (R19, repeating R18 to the count).
+- The router stops at a few released scan flip-flop pins when it rips up
+  their nets (DRT-1231, no access point). The pins that stopped R17 and R18
+  start with their nets unrouted (`flow/readback/free_pins.txt`), and each
+  later stop adds the pins it names and starts a fresh attempt.
+- **Open:** the 19 misses left after round 8 are `Rect Only` on the wide
+  wires (rule `clock_trunk`) of six clock nets that the router ripped up,
+  and one spacing miss on a new net. The clean-up session that routes those
+  nets again (`flow/readback/eco_clean.tcl`) failed in R19: once at
+  another such pin, then inside the router (DRT-0206, a broken clock net
+  that no session had unrouted). A trial of the second round, which also
+  takes the rule off the six clock nets, was running at this commit
+  (record `runs/records/r19_eco_route_cleanup.rst`). Until the route is
+  clean, the ECO's sign-off, the own checks on its data, the 1.1 package
+  and the reading of its Liberty models against flat timing have not run;
+  `signoff/pending` lists them.
 
 ### Release 1.0
 
@@ -68,6 +85,8 @@ byte for byte, its sign-off gave SIGNOFF PASS with R14's figures, the
 top's route check gave R15's figures (setup +14.2 ps at SS, hold +1.1 ps at
 FF in the flow's timing, no router violation), and the top's sign-off on
 the rebuilt data gave SIGNOFF PASS with 31 checks and R15's figures (R17).
+The release run R18 signed off both levels again on the same data, the top's
+run after the partition's, with the same figures.
 
 ## Targets and results
 
@@ -97,7 +116,7 @@ says so.
 | Slew, capacitance, fanout | Liberty limits | clean at both levels | R15 sign-off | met |
 | Scan enable at SS | within a 10 ns shift cycle | worst arrival 1,063.1 ps from the port, slew 222.8 ps | R15, flow report `scan_enable.rpt` | met |
 | Function, coverage, mutants | sign-off bars | 100% lines and branches; mutants pass at both levels (partition 96.7% with one equivalent survivor); 1.1: 12 runs pass, 100% lines and branches, mutants 30/30 and 20/20 | R15 sign-off; 1.1 `--only design,bench,coverage,mutants` | met |
-| Read-back ECO size | set before the run in the ECO configuration: at most 1,400 cells added, 40 removed, 0 resized, 2,200 nets rerouted | 1,257 added, 34 removed, 0 resized, 2,037 nets (1,844 with changed pins, 193 of the scan-enable tree) | ECO stage, R17 (before its route ended) | route open |
+| Read-back ECO size | set before the run in the ECO configuration: at most 1,400 cells added, 40 removed, 0 resized, 2,200 nets rerouted | 1,258 added, 34 removed, 0 resized, 2,038 nets (1,845 with changed pins, 193 of the scan-enable tree), and 3 released nets whose pins stopped the router | ECO stage, R19 (route at 19 misses) | route open |
 | Cells | about 115,000 | 115,474 logic cells across both levels in sign-off; placed 29,463 top and 4 x 29,551 | R15 | reported |
 
 Figures through the SRAMs rest on their typical-only timing views and are
@@ -126,6 +145,9 @@ platform of the flow scripts.
 | `make readback-src`, `make readback-synth` | patched copy of the RTL and benches of 1.1 in `build/readback/src`, and the synthesis of its spine |
 | `make top-eco-readback` | read-back ECO of the released top's final database, routed, checked at each corner and written to GDS |
 | `make checks-readback` | the project's own checks on the ECO's data |
+| `make readback-trial RB_TRIAL=name RB_FENCE='x0 y0 x1 y1'` | the ECO's patch, placement and repair in `build/readback/trial/name`, judged at global route |
+| `make readback-judge JUDGE_ODB=path` | global route of a placed database's unrouted nets over what the released wires leave, with congestion markers counted by area |
+| `make readback-trial-route`, `make readback-trial-clean` | the ECO's detailed route, or one clean-up session, on a trial's folder |
 | `make record-liberty_ports` | the block's Liberty models read in a wrapper and compared with flat timing per port group |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `scripts/sim.sh ruyigi_ilv_tb +test=workload` | one bench run in Verilator |
