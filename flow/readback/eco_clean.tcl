@@ -3,15 +3,20 @@
 # ============================================================================
 # Environment: ECO_CLEAN_IN and ECO_CLEAN_OUT (databases in RESULTS_DIR),
 # ECO_CLEAN_DRC (the router's report of misses, read and written again),
-# ECO_CLEAN_ROUND (1 or 2), ECO_FREE_PINS (pins whose nets also lose their
-# wires), ECO_ROUTE_END_ITER, ECO_REPORT.
+# ECO_CLEAN_ROUND (a number for the log), ECO_CLEAN_DROP_RULE (1: the
+# nets with misses lose their non-default rule), ECO_FREE_PINS (pins whose
+# nets also lose their wires), ECO_ROUTE_END_ITER, ECO_REPORT.
 #
-# Each net named in a miss loses its wires and is routed again; in the
-# second round a net that still has a miss also loses its non-default rule,
-# as the released top's own ECO did for the trunk net whose wide wire the
-# router could not fit. A released pin without an access point stops the
-# router here as in eco_route.tcl (DRT-1231): the pins it names go to
-# ECO_FREE_PINS and the session ends with code 3 for another attempt.
+# Each net named in a miss loses its wires and is routed again, and with
+# ECO_CLEAN_DROP_RULE its non-default rule too, as the released top's own
+# ECO did for the trunk net whose wide wire the router could not fit. In
+# R19 the misses were Rect Only at the joins of six clock nets' wide wires:
+# routed again with the rule, 72 misses were left after three rounds;
+# without it, 4. A released pin without an access point stops the
+# router here as in eco_route.tcl (DRT-1231), and a net that the router
+# leaves open stops its last step (DRT-0206): the pins, or the net as
+# net:NAME, go to ECO_FREE_PINS and the session ends with code 3 for
+# another attempt, which routes those nets from scratch.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_CLEAN_IN) [file rootname $::env(ECO_CLEAN_IN)].sdc
@@ -60,6 +65,12 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 foreach pin $free_pins {
+    if {[string match net:* $pin]} {
+        set net [find_net [string range $pin 4 end]]
+        note "net [$net getName], which an earlier attempt left open, loses its wires"
+        dict set nets [$net getName] $net
+        continue
+    }
     regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
@@ -73,7 +84,7 @@ foreach pin $free_pins {
 set grt_args {-congestion_iterations 5 -critical_nets_percentage 0}
 global_route -start_incremental {*}$grt_args
 dict for {name net} $nets {
-    if {$round >= 2 && [$net getNonDefaultRule] ne "NULL"} {
+    if {$::env(ECO_CLEAN_DROP_RULE) && [$net getNonDefaultRule] ne "NULL"} {
         note "net $name loses its non-default rule [[$net getNonDefaultRule] getName]"
         $net setNonDefaultRule NULL
     }
@@ -105,7 +116,10 @@ if {[catch {detailed_route {*}$route_args} message]} {
     foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
         if {$pin ni $free_pins && $pin ni $found} { lappend found $pin }
     }
-    if {![string match *DRT-1231* $message] || [llength $found] == 0} {
+    foreach {match name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+        if {"net:$name" ni $free_pins && "net:$name" ni $found} { lappend found "net:$name" }
+    }
+    if {!([string match *DRT-1231* $message] || [string match *DRT-0206* $message]) || [llength $found] == 0} {
         utl::error FLW 994 "Detailed route failed: $message"
     }
     set stream [open $::env(ECO_FREE_PINS) a]

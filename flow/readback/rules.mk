@@ -116,7 +116,9 @@ $(RB_STAMPS)/eco: $(RB_CONES)/patch.tcl FORCE
 	    "end_iter=$(RB_ROUTE_END_ITER)" $(TOP_SETTINGS)
 
 $(RB_STAMPS)/clean: FORCE
-	@$(STAMP) $@ flow/readback/eco_clean.tcl "end_iter=$(RB_ROUTE_END_ITER)" $(TOP_SETTINGS)
+	@$(STAMP) $@ flow/readback/eco_clean.tcl flow/readback/clean_pins.txt "end_iter=$(RB_ROUTE_END_ITER)" \
+	    "drop_rule=$(RB_CLEAN_DROP_RULE)" \
+	    $(TOP_SETTINGS)
 
 # The router runs in a session of its own. A released pin that lost its
 # access point stops it before it writes anything (DRT-1231): the session
@@ -148,16 +150,19 @@ $(RB_ECO_RESULTS)/5_4_readback_routed.odb: $(TOP_FINAL)/6_final.odb $(RB_STAMPS)
 	test -f $(RB_ECO_REPORTS)/5_route_drc.rpt
 	test -s $@
 
-# Nets that still have misses lose their wires and are routed again, in up
-# to two rounds (eco_clean.tcl), the second of which also takes a missed
-# net's non-default rule off. Each round is a session of its own; a stop at
-# a released pin without an access point (DRT-1231) adds the pins it named
-# to clean_pins.txt, whose nets then lose their wires too, at most six
-# attempts a round. The misses left are in 5_clean_drc.rpt.
+# Nets that still have misses lose their wires and their non-default rule
+# (RB_CLEAN_DROP_RULE) and are routed again, in up to two rounds
+# (eco_clean.tcl). Each round is a session of its own; a stop at a released
+# pin without an access point (DRT-1231), or at a net the router left open
+# (DRT-0206), adds the pins or the net it named to clean_pins.txt, whose
+# nets then lose their wires too, at most six attempts a round. The list
+# starts from flow/readback/clean_pins.txt, what stopped R19's sessions.
+# The misses left are in 5_clean_drc.rpt.
+RB_CLEAN_DROP_RULE := 1
 $(RB_ECO_RESULTS)/5_4_readback_clean.odb: $(RB_ECO_RESULTS)/5_4_readback_routed.odb $(RB_STAMPS)/clean
 	rm -f $@ $(RB_ECO_RESULTS)/5_4_readback_clean_*.odb
 	cp $(RB_ECO_REPORTS)/5_route_drc.rpt $(RB_ECO_REPORTS)/5_clean_drc.rpt
-	: > $(RB_ECO_RESULTS)/clean_pins.txt
+	cp flow/readback/clean_pins.txt $(RB_ECO_RESULTS)/clean_pins.txt
 	input=5_4_readback_routed.odb; \
 	for round in 1 2; do \
 	    grep -q 'violation type' $(RB_ECO_REPORTS)/5_clean_drc.rpt || break; \
@@ -166,6 +171,7 @@ $(RB_ECO_RESULTS)/5_4_readback_clean.odb: $(RB_ECO_RESULTS)/5_4_readback_routed.
 	        pins=$$(wc -l < $(RB_ECO_RESULTS)/clean_pins.txt); \
 	        cp $(RB_ECO_REPORTS)/5_clean_drc_before_$$round.rpt $(RB_ECO_REPORTS)/5_clean_drc.rpt; \
 	        ECO_CLEAN_IN=$$input ECO_CLEAN_OUT=5_4_readback_clean_$$round.odb ECO_CLEAN_ROUND=$$round \
+	        ECO_CLEAN_DROP_RULE=$(RB_CLEAN_DROP_RULE) \
 	        ECO_CLEAN_DRC=$(RB_ECO_REPORTS)/5_clean_drc.rpt ECO_FREE_PINS=$(RB_ECO_RESULTS)/clean_pins.txt \
 	        ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt ECO_ROUTE_END_ITER=$(RB_ROUTE_END_ITER) \
 	        $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_clean.tcl RUN_LOG_NAME_STEM=5_5_readback_clean_$$round \
@@ -297,7 +303,8 @@ readback-trial-clean:
 	test -f $(RB_TRIAL_DIR)/5_clean_drc.rpt
 	touch $(RB_TRIAL_DIR)/clean_pins.txt
 	ECO_CLEAN_IN=5_4_readback_routed.odb ECO_CLEAN_OUT=5_4_readback_clean_$(RB_CLEAN_ROUND).odb \
-	ECO_CLEAN_ROUND=$(RB_CLEAN_ROUND) ECO_CLEAN_DRC=$(RB_TRIAL_DIR)/5_clean_drc.rpt \
+	ECO_CLEAN_ROUND=$(RB_CLEAN_ROUND) ECO_CLEAN_DROP_RULE=$(RB_CLEAN_DROP_RULE) \
+	ECO_CLEAN_DRC=$(RB_TRIAL_DIR)/5_clean_drc.rpt \
 	ECO_FREE_PINS=$(RB_TRIAL_DIR)/clean_pins.txt ECO_REPORT=$(RB_TRIAL_DIR)/eco.rpt \
 	ECO_ROUTE_END_ITER=$(RB_ROUTE_END_ITER) \
 	    $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_ORFS_VARS) \
