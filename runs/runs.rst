@@ -216,7 +216,7 @@ figure that the stage does not give.
      - records/r18_release_fence.rst
    * - R19
      - release 1.1, ECO
-     - ECO at 85d0a4a and a7f5d66: placement as R18; route in one attempt with the three known pins' nets unrouted, rounds ending at 8, 48 minutes (12,939 to 19 misses, as R18); clean-up of the 7 nets with misses failed (DRT-1231, then DRT-0206 inside the router); trial of the second round (clock rule off) running
+     - ECO at 85d0a4a and a7f5d66: placement as R18; route in one attempt with the three known pins' nets unrouted, rounds ending at 8, 48 minutes (12,939 to 19 misses, as R18); clean-up of the 7 nets with misses failed with the clock rule kept (DRT-1231, then DRT-0206 inside the router); trial with the rule off and the open net unrouted first: 0 misses in five rounds, database not written; clean-up stage running that way at 0295ce5
      - \-
      - \-
      - \-

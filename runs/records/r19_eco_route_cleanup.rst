@@ -57,11 +57,37 @@ round 1, attempt 2         and ``net5456`` (that pin's scan enable)         roun
                                                                             (DRT-0206, ``checkConnectivity``,
                                                                             ``clknet_3_1__leaf_u_rot/llr_clk``,
                                                                             which no session had unrouted)
-trial, round-2 session     the 7 nets and ``net5456``; the six clock nets   see the run table
-(``trial/clean2``)         lose their rule ``clock_trunk``
+trial ``clean2``            the 7 nets and ``net5456``; the six clock nets   rounds 0 to 2: 164, 4, 4
+                           lose their rule ``clock_trunk``                  misses, then DRT-0206 on
+                                                                            the same clock net
+trial ``clean3``            as ``clean2``, and
+                           ``clknet_3_1__leaf_u_rot/llr_clk`` unrouted      rounds 0 to 4: 149, 3, 2,
+                           first (its rule off too)                         3, 0 misses; then the
+                                                                            session failed before it
+                                                                            wrote the database: its
+                                                                            script had been edited
+                                                                            while it ran, and OpenROAD
+                                                                            reads a script as it goes
 =========================  ===============================================  ============================
 
-The first clean-up failed in the router itself, so the stage has no
-routed database without misses at the commit of this record, and the
-ECO's sign-off, its own checks, the package of 1.1 and the Liberty
-comparison did not run.
+Both trials were started with ``make readback-trial-clean`` on copies of
+the routed database in ``build/readback/trial/``.
+
+Next run (commit ``0295ce5``)
+=============================
+
+The clean-up now takes the non-default rule off every net it routes again
+(``RB_CLEAN_DROP_RULE``), treats a net that the router leaves open
+(DRT-0206) like a pin without access point, and starts from the pin and
+the net that stopped R19's sessions (``flow/readback/clean_pins.txt``), so
+that its first session is ``clean3``'s. ``make top-eco-readback`` was
+started at 01:47 UTC on the routed database of R19.
+
+At the commit of this record the stage has no routed database without
+misses, and the ECO's sign-off, its own checks, the package of 1.1 and
+the Liberty comparison did not run.
+
+Taking the rule off six clock nets of the released tree changes their
+wires to the default width and spacing on the same layers; what that does
+to the tree's insertion and skew is for the extraction and sign-off of
+the cleaned database to show, and is not known here.

@@ -61,15 +61,19 @@ to a copy in `build/readback/src`.
   later stop adds the pins it names and starts a fresh attempt.
 - **Open:** the 19 misses left after round 8 are `Rect Only` on the wide
   wires (rule `clock_trunk`) of six clock nets that the router ripped up,
-  and one spacing miss on a new net. The clean-up session that routes those
-  nets again (`flow/readback/eco_clean.tcl`) failed in R19: once at
-  another such pin, then inside the router (DRT-0206, a broken clock net
-  that no session had unrouted). A trial of the second round, which also
-  takes the rule off the six clock nets, was running at this commit
-  (record `runs/records/r19_eco_route_cleanup.rst`). Until the route is
-  clean, the ECO's sign-off, the own checks on its data, the 1.1 package
-  and the reading of its Liberty models against flat timing have not run;
-  `signoff/pending` lists them.
+  and one spacing miss on a new net. The clean-up stage
+  (`flow/readback/eco_clean.tcl`, `5_4_readback_clean.odb`) routes those
+  nets again in a session of its own. In R19 it failed with the clock rule
+  kept (72 misses after three rounds, then the router left another clock
+  net open, DRT-0206); in a trial with the rule taken off the six nets and
+  the open net unrouted first, the router reached 0 misses in five rounds,
+  but that session ended before it wrote its database. The stage now runs
+  that way and was running at this commit (record
+  `runs/records/r19_eco_route_cleanup.rst`). Until the route is clean, the
+  ECO's sign-off, the own checks on its data, the 1.1 package and the
+  reading of its Liberty models against flat timing have not run;
+  `signoff/pending` lists them. If it passes, six clock nets of the
+  released tree carry default-width wires in 1.1.
 
 ### Release 1.0
 
@@ -174,6 +178,16 @@ platform of the flow scripts.
 
 `signoff/pending` lists what release 1.1 has not yet met. The following are
 known besides.
+
+- The ECO's detailed router stops (DRT-1231) or leaves a net open
+  (DRT-0206) when it rips up the nets of a few released pins in a session
+  that did not route them from the start. The stage lists the pins and
+  nets met so far (`flow/readback/free_pins.txt`, `clean_pins.txt`) and
+  retries with each new one; the lists hold for this placement only, and a
+  changed placement may meet others, each costing an attempt.
+- The ECO's router ends its rounds at 8 (`RB_ROUTE_END_ITER`): the misses
+  left then are routed again by the clean-up stage. Its trial took the
+  non-default rule off six clock nets of the released tree.
 
 - The two thinnest paths of 1.0 stay as they are, since the RTL is frozen and
   the ECO's cells are kept off both. The new cells drive only `st_data` and
