@@ -216,11 +216,11 @@ figure that the stage does not give.
      - records/r18_release_fence.rst
    * - R19
      - release 1.1, ECO
-     - ECO at 85d0a4a and a7f5d66: placement as R18; route in one attempt with the three known pins' nets unrouted, rounds ending at 8, 48 minutes (12,939 to 19 misses, as R18); clean-up of the 7 nets with misses failed with the clock rule kept (DRT-1231, then DRT-0206 inside the router); trial with the rule off and the open net unrouted first: 0 misses in five rounds, database not written; clean-up stage running that way at 0295ce5
+     - ECO at 85d0a4a and a7f5d66: placement as R18; route in one attempt with the three known pins' nets unrouted, rounds ending at 8, 48 minutes (12,939 to 19 misses, as R18); clean-up of the 7 nets with misses failed with the clock rule kept (DRT-1231, then DRT-0206 inside the router); clean-up stage at 0295ce5 with the rule off and the open net unrouted first: 0 router misses; corner checks fail (setup -55.7 at SS on new paths, 182 slew misses at SS on table-register outputs, hold -7.9 at FF)
+     - -55.7 (flow check, SS)
      - \-
+     - -7.9 (flow check, FF)
      - \-
-     - \-
-     - \-
-     - 19 (router)
+     - 0 (router, after clean-up)
      - 30,687 (top, placed)
      - records/r19_eco_route_cleanup.rst

@@ -83,6 +83,63 @@ the net that stopped R19's sessions (``flow/readback/clean_pins.txt``), so
 that its first session is ``clean3``'s. ``make top-eco-readback`` was
 started at 01:47 UTC on the routed database of R19.
 
+Clean-up and corner checks at 0295ce5
+=====================================
+
+The clean-up's first session repeated ``clean3`` to the count (149, 3, 2,
+3, 0 misses) and wrote its database at 02:04: the route has no router
+miss. The six clock nets with misses and ``clknet_3_1__leaf_u_rot/llr_clk``
+lost the rule ``clock_trunk``. The stage's check of each corner alone on
+the new extraction then failed (excerpt in ``r19_eco_check.txt``):
+
+=========  ==========  =========  ==============
+Corner     Setup (ps)  Hold (ps)  Slew misses
+=========  ==========  =========  ==============
+SS         -55.7       +27.4      182
+FF         +173.8      -7.9       0
+TT         +125.8      +6.3       0
+=========  ==========  =========  ==============
+
+- Setup: four new paths into ``st_data`` fail at SS (-55.7, -39.7, -8.9,
+  -7.5 ps). The worst runs from ``u_in/beat_llr[8]`` (the registered table
+  index) through an inverter and four BUFx2 into the decoder, with
+  104.7 ps, 95.5, 71.6, 77.1 and 100.6 ps a stage, and starts 87.6 ps
+  later on the clock than ``st_data[0]`` is clocked. The ECO's own timing
+  before the route, on placement estimates, read at least +359.6 ps here.
+  The released worst path (``u_in/u_gate_noise`` enable) reads +9.2 ps.
+- Slew: all 182 misses at SS lie on 46 table-register outputs
+  (``u_cfg/g_table[*].entries[*]/QN``, up to 427 ps against 320 ps) and
+  their loads: 51 new gates, 43 released gates, 40 released hold buffers
+  and two placement buffers. Each of those registers now drives, besides
+  its released loads, a wire from the table's rows (y 90 to 180 um) down
+  to the fence (y 12 to 88 um). The ECO kept every released net from its
+  repairs, so none of these nets could be buffered, and its repair ran on
+  placement estimates.
+- Hold: ``dm_llr[413]`` to ``u_in/beat_llr[413]`` at FF, -7.9 ps (1.0:
+  +1.1 ps in the flow's check, +2.98 ps worst in sign-off): the capturing
+  register's clock arrives at 305.8 ps. Its leaf net,
+  ``clknet_2_3__leaf_u_in/llr_clk``, is one of the nets that lost the
+  wide-wire rule in the clean-up, which is the likely cause; not
+  separated from the route's other changes here.
+
+The stage stops there, so no final database, GDS or sign-off of 1.1
+exists at this commit.
+
+Fix for the next run
+====================
+
+- Buffer the new branch of every released net that gains loads: a buffer
+  beside the driver (``insert_buffer -load_pins`` on the new loads only),
+  so that the released register and its released loads keep their slew and
+  the long wire to the fence has its own driver; or place the first level
+  of the table multiplexer beside the table registers, outside the fence,
+  and only its narrower outputs in the fence. Judge the slew at global
+  route with the router's parasitics, not on placement estimates.
+- Keep the clock rule: clean the Rect Only misses of the clock nets by
+  routing only those nets again in their own session with the rule kept
+  and their released pins' nets freed, rather than taking the rule off.
+
+
 At the commit of this record the stage has no routed database without
 misses, and the ECO's sign-off, its own checks, the package of 1.1 and
 the Liberty comparison did not run.

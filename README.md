@@ -39,9 +39,10 @@ to a copy in `build/readback/src`.
   in 1.0). The ECO stage (`make top-eco-readback`) copies their cones into
   the released final database: 1,258 cells added (1,256 gates, the
   register `st_data[13]` and one repair buffer), 34 gates swept, no
-  released cell resized or moved, 1,845 nets with changed pins (R19). The
-  new paths have at least 359 ps of setup slack at SS and 71 ps of hold
-  slack at FF in the ECO's own timing of the extracted release.
+  released cell resized or moved, 1,845 nets with changed pins (R19).
+  Before the route, on placement estimates, the new paths read at least
+  359 ps of setup slack at SS and 71 ps of hold slack at FF; routed, they
+  fail (below).
 - CI (`.ci/run`) passed in a fresh clone with an empty HOME in 6 min 29 s
   at commit `238c568` (11 steps, among them the ECO configuration's design,
   bench, mutants, coverage and early checks on the patched copy). The
@@ -59,21 +60,26 @@ to a copy in `build/readback/src`.
   their nets (DRT-1231, no access point). The pins that stopped R17 and R18
   start with their nets unrouted (`flow/readback/free_pins.txt`), and each
   later stop adds the pins it names and starts a fresh attempt.
-- **Open:** the 19 misses left after round 8 are `Rect Only` on the wide
-  wires (rule `clock_trunk`) of six clock nets that the router ripped up,
-  and one spacing miss on a new net. The clean-up stage
-  (`flow/readback/eco_clean.tcl`, `5_4_readback_clean.odb`) routes those
-  nets again in a session of its own. In R19 it failed with the clock rule
-  kept (72 misses after three rounds, then the router left another clock
-  net open, DRT-0206); in a trial with the rule taken off the six nets and
-  the open net unrouted first, the router reached 0 misses in five rounds,
-  but that session ended before it wrote its database. The stage now runs
-  that way and was running at this commit (record
-  `runs/records/r19_eco_route_cleanup.rst`). Until the route is clean, the
-  ECO's sign-off, the own checks on its data, the 1.1 package and the
-  reading of its Liberty models against flat timing have not run;
-  `signoff/pending` lists them. If it passes, six clock nets of the
-  released tree carry default-width wires in 1.1.
+- The route's 19 misses after round 8 were `Rect Only` on the wide wires
+  (rule `clock_trunk`) of six clock nets that the router had ripped up, and
+  one spacing miss on a new net. The clean-up stage
+  (`flow/readback/eco_clean.tcl`) routes those nets again in a session of
+  its own, without the clock rule (kept, it left 72 misses and an open
+  clock net): it reached 0 router misses (R19).
+- **Open, failing:** the cleaned route fails the stage's corner checks
+  (each corner timed alone on its extraction, R19): setup -55.7 ps at SS
+  on four new paths into `st_data`, 182 slew misses at SS, hold -7.9 ps at
+  FF on the input `dm_llr[413]`. The slew misses lie on 46 table-register
+  outputs and their loads: each register now also drives a wire down to
+  the fence, and the ECO kept every released net from its repairs, which
+  ran on placement estimates. The hold miss is at a register whose clock
+  leaf net lost the wide-wire rule in the clean-up. The record
+  (`runs/records/r19_eco_route_cleanup.rst`) gives the paths and the fix
+  for the next run: a buffer on the new branch of each released net that
+  gains loads, or the multiplexer's first level beside the table registers,
+  and the clock rule kept. The ECO's sign-off, the own checks on its data,
+  the 1.1 package and the reading of its Liberty models against flat
+  timing have not run; `signoff/pending` lists them.
 
 ### Release 1.0
 
@@ -120,7 +126,7 @@ says so.
 | Slew, capacitance, fanout | Liberty limits | clean at both levels | R15 sign-off | met |
 | Scan enable at SS | within a 10 ns shift cycle | worst arrival 1,063.1 ps from the port, slew 222.8 ps | R15, flow report `scan_enable.rpt` | met |
 | Function, coverage, mutants | sign-off bars | 100% lines and branches; mutants pass at both levels (partition 96.7% with one equivalent survivor); 1.1: 12 runs pass, 100% lines and branches, mutants 30/30 and 20/20 | R15 sign-off; 1.1 `--only design,bench,coverage,mutants` | met |
-| Read-back ECO size | set before the run in the ECO configuration: at most 1,400 cells added, 40 removed, 0 resized, 2,200 nets rerouted | 1,258 added, 34 removed, 0 resized, 2,038 nets (1,845 with changed pins, 193 of the scan-enable tree), and 3 released nets whose pins stopped the router | ECO stage, R19 (route at 19 misses) | route open |
+| Read-back ECO size | set before the run in the ECO configuration: at most 1,400 cells added, 40 removed, 0 resized, 2,200 nets rerouted | 1,258 added, 34 removed, 0 resized, 2,038 nets (1,845 with changed pins, 193 of the scan-enable tree), and 3 released nets whose pins stopped the router, then 9 nets in the clean-up | ECO stage, R19 (route clean, corner checks failing) | open |
 | Cells | about 115,000 | 115,474 logic cells across both levels in sign-off; placed 29,463 top and 4 x 29,551 | R15 | reported |
 
 Figures through the SRAMs rest on their typical-only timing views and are
@@ -186,8 +192,9 @@ known besides.
   retries with each new one; the lists hold for this placement only, and a
   changed placement may meet others, each costing an attempt.
 - The ECO's router ends its rounds at 8 (`RB_ROUTE_END_ITER`): the misses
-  left then are routed again by the clean-up stage. Its trial took the
-  non-default rule off six clock nets of the released tree.
+  left then are routed again by the clean-up stage, which takes the
+  non-default rule off the nets it routes (seven clock nets of the released
+  tree in R19).
 
 - The two thinnest paths of 1.0 stay as they are, since the RTL is frozen and
   the ECO's cells are kept off both. The new cells drive only `st_data` and
