@@ -24,8 +24,14 @@ export ADDITIONAL_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 # ----------------------------------------------------------------------------
 # Libraries and corners
 # ----------------------------------------------------------------------------
-# LVT first gives the flip-flops and clock buffers. RVT is loaded for the
-# port drivers of the constraints, and the Makefile bars it from mapping.
+# LVT and SLVT give the logic and the flip-flops. The partition's clock tree
+# is SLVT, for a short insertion delay, which every partition port carries
+# into the top's timing: the tree's buffers are BUFx12 with a BUFx24 root
+# (CTS_ARGS in backend.mk), and the balance buffers of clock.tcl are SLVT
+# BUFx4 for gaps under 18 ps. The SRAM clock taps (BUFx12) are LVT, and so
+# are the balance buffers of longer gaps, where a longer delay is the aim. RVT is
+# loaded for the port drivers of the constraints, and the Makefile bars it
+# from mapping.
 export ASAP7_USE_VT           = LVT SLVT RVT
 export CORNER                 = WC
 export CORNERS                = slow fast
