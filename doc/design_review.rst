@@ -140,12 +140,19 @@ The findings of the second review are listed below.
    * - R-1
      - The real stream carries 16QAM and 64QAM beats in runs of 4 and 6, so
        one run length for both types flags good beats, and a rotation by beat
-       index gives codewords unequal mixes.
+       index gives codewords unequal mixes. A rotation by the count of each
+       type alone leaves one codeword of a partition up to two beats of a
+       lane group ahead of the other (N_0 = 204).
      - FORMAT holds a run length for each type, 4 and 6 after reset. The
-       rotation has one counter for each type.
+       rotation is the count of each type with its four bits reversed
+       (release 1.1), so every codeword and every partition gets each lane
+       group in each slot type within one input beat (8 LLRs) of the others.
      - top ``pattern`` (run lengths 1 to 16 and 2:3 ratios), top ``mix``
-       (per-codeword counts of lane groups and slot types)
-     - fixed
+       (counts of lane groups and slot types, held to that bound between
+       codewords and between partitions, with frames of N_p = 204 and 206
+       among its cases)
+     - fixed in release 1.1. The ``mix`` run with this bound has not yet run
+       on the patched copy.
    * - R-2
      - Port delays had no clock reference, so two blocks could both sign off
        while the decoder lost setup.
@@ -190,11 +197,11 @@ covers each. The status column gives the bench runs of release 1.1 on the patche
      - A driver told that a read is answered whether a frame is open or not
        reads all 64 entries during back-to-back traffic. Each read takes a
        data beat's input cycle, so the frame spans 576 cycles, every decoder
-       idles for 64 cycles, and the demapper, with one spare cycle in about
-       4,376, must hold 64 beats for about 280,000 cycles.
+       idles for 64 cycles, and the demapper, whose sustained traffic leaves
+       no spare cycle, falls 64 beats behind and never catches up.
      - The specification states that every configuration beat takes a data
-       beat's cycle, and that reads in sustained traffic must use cycles that
-       the demapper leaves idle. The integration notes repeat it.
+       beat's cycle, and that reads must use gaps in the stream. The
+       integration notes repeat it.
      - top ``readback`` (reads inside open frames and between back-to-back
        frames, checked against the model; the workload run unchanged)
      - covered: ``readback`` passes on the patched copy, and ``workload``

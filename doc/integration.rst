@@ -16,8 +16,9 @@ behaviour of the interface specification.
 
 The block needs the following sequence after power-up.
 
-#. Hold ``rst_n`` low for at least one cycle with ``clk`` running. Outputs
-   are defined from the fifth cycle after the first reset cycle.
+#. Hold ``rst_n`` low for at least one cycle with ``clk`` running. The
+   status outputs are defined from the second cycle after the first reset
+   cycle, and the decoder outputs from the fifth.
 #. Write the 64 entries of the noise-to-scale table (four configuration
    beats with opcode 3) and the 16 lane-map entries (16 beats with opcode 2).
    Neither is reset, and a frame scaled before they are written carries
@@ -34,9 +35,9 @@ again after scan test.
 
 Every configuration beat, a read included, takes the input cycle of a data
 beat. With frames back to back, a read inside a frame delays the rest of the
-frame by one cycle and every decoder idles for a cycle. The demapper leaves
-about one cycle in 4,376 idle at the nominal rates, so reads in sustained
-traffic must wait for such a cycle. The status consumer must pair each word
+frame by one cycle and every decoder idles for a cycle. The clock runs at the
+demapper's beat rate, so sustained traffic leaves no spare cycle, and reads
+must use gaps in the stream. The status consumer must pair each word
 with its beat by the fixed latency of two cycles, because a beat in a reset
 cycle gives no word.
 
@@ -92,7 +93,7 @@ The shift procedure is: stop the functional clock, set ``scan_en`` high and
 wait for it to settle, shift 953 cycles at 10 ns (the longest chain), set
 ``scan_en`` low and wait again before the capture cycle. ``scan_en`` is timed
 in the ``shift`` mode at both levels, held to the 10 ns clock with the 2 ns
-port budget. In R15 it reaches the last scan enable pin 1,063.1 ps after the
+budget at the block's port. In R15 it reaches the last scan enable pin 1,063.1 ps after the
 port at SS (slew at most 222.8 ps) and the partitions' ``scan_en`` pins
 within 603 ps, so one shift cycle is ample for it to settle. The tester must
 hold ``scan_en`` stable for one full shift cycle on each side of a capture

@@ -53,8 +53,8 @@ group. Noise index c (c = 0 to 15) is ``dm_noise[6c+5:6c]``, unsigned, and is
 the noise index of reliability class c for the frame that ``dm_sof`` opens.
 
 Output LLR j of a decoder beat (j = 0 to 31) is ``decP_llr[4j+3:4j]`` in two's
-complement, in the range -7 to +7. ``decP_llr`` and ``st_data`` are zero in
-every cycle in which their valid is low.
+complement, in the range -7 to +7. ``decP_sop``, ``decP_llr`` and ``st_data``
+are zero in every cycle in which their valid is low.
 
 1.2 Partition ``ilv_part``
 --------------------------
@@ -183,19 +183,38 @@ with a pattern fault.
 
 The spine turns the 16 lane groups of every data beat before passing them to
 the partitions. Output slot k (k = 0 to 15) carries input lane group
-(k + r) mod 16, where the rotation r depends on the beat's phase p:
+(k + r) mod 16. The rotation r of a beat of phase p is C_p mod 16 with its
+four bits reversed, where C_p is the number of earlier data beats of phase p
+in the same frame. The rotations that follow from C_p mod 16 are listed
+below.
 
-    r = C_p mod 16
+=============  ====================================================
+C_p mod 16     0  1  2  3   4  5  6  7   8  9 10 11  12 13 14 15
+r              0  8  4 12   2 10  6 14   1  9  5 13   3 11  7 15
+=============  ====================================================
 
-C_p is the number of earlier data beats of phase p in the same frame, so the
-first beat of each phase in a frame has r = 0. Partition P receives slots 4P
-to 4P+3, and ``sp_grp`` is (4P + r) mod 16.
+The first beat of each phase in a frame therefore has r = 0. Partition P
+receives slots 4P to 4P+3, and ``sp_grp`` is (4P + r) mod 16.
 
-Because each phase has a counter of its own, every slot receives each lane
-group on either floor(N_p / 16) or ceil(N_p / 16) of the N_p beats of phase p
-in a frame, for both phases, whatever the run lengths. A frame of the reset
-format has N_0 of 204 or 205 and N_1 of 307 or 308, depending on where the
-frame starts in the pattern.
+The first R rotations of a phase meet each lane group at most once in a
+slot while R is at most 16, in an aligned slot pair (slots 2m and 2m+1) while
+R is at most 8, and in an aligned group of four slots (one partition) while R
+is at most 4. Each further run of 16, 8 or 4 rotations meets it exactly once
+more. Of the N_p beats of phase p in a frame, each lane group is therefore
+carried by every slot on floor(N_p / 16) or ceil(N_p / 16) beats, by every
+aligned slot pair on floor(N_p / 8) or ceil(N_p / 8) beats, and by every
+partition on floor(N_p / 4) or ceil(N_p / 4) beats. This holds for both
+phases, whatever the run lengths.
+
+A frame of the reset format (runs of 4 16QAM and 6 64QAM beats) has N_0 of
+204 to 206 and N_1 of 306 to 308, because 512 beats are 51 periods of 10
+beats and two beats more. A frame that starts on one of the first three beats
+of a 16QAM run gets both extra beats as 16QAM (N_0 = 206, N_1 = 306). That is
+3 of the 10 possible starts, and it is the usual case after reset or a format
+write.
+
+The reversed bit order was introduced in release 1.1. In release 1.0, r is
+C_p mod 16, and of the bounds above only the one for a single slot holds.
 
 3 Configuration
 ===============
@@ -228,9 +247,9 @@ configuration beat, applied or not, gives exactly one status word.
 Every configuration beat, a read included, takes the input cycle of a data
 beat. A read inside an open frame therefore delays the rest of the frame by
 one cycle, and with frames back to back every decoder idles for one cycle.
-The demapper's beat rate (140 GBd over 128) leaves one spare cycle in about
-4,376, so in sustained traffic reads must use cycles that the demapper would
-leave idle. They are meant for set-up and for gaps in the stream.
+The clock is the demapper's beat rate (140 GBd over 128), so sustained
+traffic leaves no spare cycle, and reads must use gaps in the stream. They
+are meant for set-up and for such gaps.
 
 The reads were added in release 1.1. In release 1.0, opcodes 4 and 5 are
 unknown opcodes like 6 to 15.
@@ -477,7 +496,9 @@ Outputs that were already under way run on for a fixed time. Status words due
 for beats before the first reset cycle still appear. Decoder outputs run on
 for four cycles after the first reset cycle and are low from the fifth: with
 ``rst_n`` low in cycle e, every ``decP_valid`` is low from cycle e + 5 until
-a frame completes after the reset. Every clock gate of a register that has a
+a frame completes after the reset. In those four cycles the decoder outputs
+carry what they would have carried without the reset, so a codeword can
+begin there and be cut short. Every clock gate of a register that has a
 reset is enabled while reset is applied, so gated registers see it. The gates
 of LANEMAP and TABLE are not, and a configuration beat in a reset cycle writes
 nothing.
@@ -524,6 +545,7 @@ sp_*, rst_n       func   135 / 0 ps                BUFx2_ASAP7_75t_R
 scan_en, scan_in  func   450 / 0 ps                BUFx2_ASAP7_75t_R
 dec_*             func                460 / 0 ps   5 fF
 scan_out          func                530 / 0 ps   5 fF
+scan_en           shift  5500 / 0 ps               BUFx2_ASAP7_75t_R
 every other port  shift  2000 / 0 ps  2000 / 0 ps  BUFx2_ASAP7_75t_R,
                                                    5 fF
 ================  =====  ===========  ===========  ====================
@@ -546,6 +568,8 @@ The budgets are derived as follows.
 - ``scan_out`` runs back through the spine to the block's ports, which gives
   the block's 410 ps plus the 120 ps run, 530 ps.
 - In ``shift`` the scan tester takes 2 ns of the 10 ns period at every port.
+  ``scan_en`` reaches the partition through the top's tree as well, and its
+  budget of 5,500 ps is derived in the design specification (section 6).
 - The inputs are driven by ``BUFx2_ASAP7_75t_R`` and ``clk`` by
   ``BUFx4_ASAP7_75t_R``, both RVT, and every output drives 5 fF. The
   partition's timing models are written without these drivers, because the

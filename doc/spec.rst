@@ -59,7 +59,7 @@ demapper ports.
 Edge    Unit       Registered result
 ======  =========  =========================================================
 1       spn_in     demapper ports and ``rst_n``, noise indices decoded
-                   to one-hot, rotation of the beat
+                   to one-hot, rotation count of the beat
 2       spn_rot    rotated beat, 16 class scales on a ``dm_sof`` beat
 2       spn_cfg    status word on ``st_*``, lane-map transaction, FORMAT,
                    TABLE
@@ -72,12 +72,13 @@ Edge    Unit       Registered result
 
 Two results of edge 1 are computed a cycle early, so that the rotator and
 the header lookup start from registers. Each class's six-bit noise index is
-stored as two one-hot halves of eight bits, and the beat's rotation (zero on
-a frame's first beat, else the count of its slot type) is registered from
-the next values of the frame-start flag, the slot type and the counters. The
-rotator holds one copy of that register for each of its 16 output slots, so
-that no select register drives more than the 48 selects of one slot at one
-level. Neither change moves a result to another edge.
+stored as two one-hot halves of eight bits, and the beat's rotation count
+(C_p mod 16, the count of earlier beats of its slot type in the frame) is
+registered from the next values of the frame-start flag, the slot type and
+the counters. The rotator reverses the count's bits into the rotation and
+holds one copy of it for each of its 16 output slots, so that no select
+register drives more than the 48 selects of one slot at one level. Neither
+change moves a result to another edge.
 
 The input register of the far partition is loaded at edge 4, within the limit
 of 5 cycles. The read side of a frame starts at the SRAM edge after the write
@@ -103,17 +104,24 @@ a 16QAM slot gives 5 x 128 x 2 x 4 = 5,120 soft bits, or 4 beats of 1,280, and
 a 64QAM slot gives 6 beats. The FORMAT register therefore holds a run length
 for each slot type, 4 and 6 after reset.
 
-The rotator turns the 16 lane groups by one step on every beat of a slot type,
-with a counter for each type that restarts at each frame. Each output slot
-therefore meets every lane group on floor(N_p / 16) or ceil(N_p / 16) of the
-N_p beats of each type p in a frame, whatever the run lengths. A rotation
-that depended on the beat index alone would leave the mix to the alignment of
-the runs with the frame, which the demapper does not control.
+The rotator counts the beats of each slot type with a counter of its own,
+which restarts at each frame, and turns the 16 lane groups by that count with
+its four bits reversed, from release 1.1 (interface specification, section
+2.4). In this order the first 16 counts of a frame take a slot through every
+lane group once, every aligned run of 8 counts takes an aligned pair of slots
+through every group once, and every aligned run of 4 counts takes a
+partition's four slots through every group once. Because the counts run on
+modulo 16, the balance holds whatever the run lengths and wherever the frame
+starts in them. A rotation that depended on the beat index alone would leave
+the mix to the alignment of the runs with the frame, which the demapper does
+not control. A rotation by the count itself would step the two slots of a pair
+over overlapping groups, and a codeword could then get up to two beats more of
+a lane group than the other codeword of its partition.
 
 Codeword 0 of a partition is its slots 0 and 1, and codeword 1 its slots 2 and
-3. Each codeword therefore holds 16 lanes of every beat, and every codeword of
-the block gets the same mix of lane groups and slot types to within one beat
-of each type.
+3. Each codeword therefore holds 16 lanes of every beat. The mix of lane
+groups and slot types is the same within one input beat (8 LLRs) of each lane
+group in each slot type, for every codeword and every partition.
 
 4 Memories
 ==========
@@ -181,16 +189,34 @@ Every flip-flop is a scan flip-flop (``SDFH*``, which has no asynchronous
 reset), and every clock gate has its test enable on ``scan_en``. Each
 partition has four chains and the spine four. Top chains 0 to 15 are
 partition P's chains 4P to 4P+3, and chains 16 to 19 are the spine's. No chain
-crosses a level. In ``shift`` the clock runs at 10 ns and ``scan_en`` is
-timed like any other input, because the tester switches it between shift
-and capture and its tree must settle within one shift cycle. Its budget is
-the tester's 2 ns at the block's port. The top's flow bounds the tree from
-that port to every SE pin and to the partitions' ``scan_en`` pins at 3 ns,
-so a partition's shift budget for ``scan_en`` is 5.5 ns. In ``func``
-``scan_en`` is held at 0, because it is static in functional operation. The
-flow repairs hold on the scan paths, because its own constraints leave
-``scan_en`` free and bound it by that delay instead of the clock. Every clock gate is
-enabled while its reset is low, so gated registers see the synchronous reset.
+crosses a level. Every clock gate is enabled while its reset is low, so gated
+registers see the synchronous reset.
+
+In ``shift`` the clock runs at 10 ns and ``scan_en`` is timed like any other
+input, because the tester switches it between shift and capture and its tree
+must settle within one shift cycle. The tester takes 2 ns at every port of
+the block, ``scan_en`` included. The top's layout flow bounds every path from
+the ``scan_en`` port at 3,330 ps with a maximum delay. Its constraints give
+that port the functional input delay of 330 ps, so the bound leaves 3,000 ps
+for the tree from the port to every SE pin and to the partitions'
+``scan_en`` pins. The partition's shift budget for ``scan_en`` is set against
+these figures as listed below.
+
+=============================================  ==========
+Item                                           Delay
+=============================================  ==========
+tester, at the block's ``scan_en`` port        2,000 ps
+top's tree, as bounded by the top's flow       3,000 ps
+latest arrival at a partition's pin            5,000 ps
+partition's input delay for ``scan_en``        5,500 ps
+margin                                         500 ps
+=============================================  ==========
+
+The partition is thus timed against an arrival 500 ps later than the top's
+figures allow. In ``func`` ``scan_en`` is held at 0, because it is static in
+functional operation. The top's flow still repairs hold on the scan paths,
+because its own constraints leave ``scan_en`` free and bound it by the delay
+above instead of the clock.
 
 7 Floorplan
 ===========
@@ -316,9 +342,36 @@ partition alone, and the route's extraction reads it worse than the global
 route's estimate, so the partition's flow repairs hold once more on its
 extracted route, to 8 ps at FF.
 
-LVT is the main flavour and gives the flip-flops and the clock tree. SLVT is
-used only on paths that need it, at most 25% of the cells of each level. RVT
-gives the port drivers and may serve as hold buffers.
+The threshold-voltage flavour of each kind of cell is listed below for both
+levels.
+
+======================  =================================  ======================
+Cells                   Partition                          Top
+======================  =================================  ======================
+logic and flip-flops    LVT, and SLVT on paths that        LVT
+                        need it
+clock tree buffers      SLVT (BUFx12, root BUFx24)         LVT (BUFx12, root
+                                                           BUFx24)
+clock balance buffers   SLVT BUFx4 for gaps under 18 ps,   LVT (BUFx2, BUFx4 and
+                        LVT BUFx4 for longer gaps          delay cells)
+SRAM clock taps         LVT (BUFx12)                       none
+clock gates             LVT (ICGx1)                        LVT (ICGx1)
+hold buffers            RVT (delay cells, BUFx2)           RVT (delay cells,
+                                                           BUFx2)
+port drivers            RVT, in the constraints only       RVT, in the
+                                                           constraints only
+======================  =================================  ======================
+
+The partition's tree is SLVT for a short insertion delay, because every
+partition port carries that delay into the top's timing. Its SRAM clock taps
+and the balance buffers of longer gaps are LVT, where a longer delay is the
+aim. The top's tree is LVT, as is the rest of the top. Its branch to the
+partitions' clock pins fits the top's insertion budget of 235 ps in LVT, and
+the spine's registers are delayed to the partitions' leaves in any case, so
+the top needs no SLVT. SLVT is held to the specification's share of at most
+25% of the cells of each level. The hold buffers are RVT at both levels,
+because RVT delay cells give the most delay for their area and leakage and
+leave the SLVT share alone. RVT is barred from mapping otherwise.
 
 10 Size
 =======
