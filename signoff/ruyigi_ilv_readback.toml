@@ -1,5 +1,5 @@
 # ============================================================================
-# ruyigi_ilv_readback.toml : sign-off of release 1.1, read-back ECO of the top
+# ruyigi_ilv_readback.toml : sign-off of release 1.1, ECO of the top
 # ============================================================================
 
 name    = "ruyigi_ilv_readback"
@@ -58,18 +58,21 @@ except = [
     # st_data[13], a register on the clock net of st_data[12]
     "u_cfg/st_data*13*",
 ]
-reason = "read-back ECO of release 1.1: the 34 gates that drove only the old status word are swept, and st_data[13], constant in 1.0, is a new register"
+reason = "ECO of release 1.1 (read-back and rotation order): the 34 gates that drove only the old status word are swept, and st_data[13], constant in 1.0, is a new register"
 
 # ----------------------------------------------------------------------------
 # Targets of the ECO
 # ----------------------------------------------------------------------------
 # Set from the patch before the run: 1,257 cells of the changed cones (1,256
-# gates and the register st_data[13]) and about a tenth more for repair
-# buffers; 34 swept gates of the old status word; no released cell resized;
-# 1,844 nets whose pins change and a fifth more for the router's neighbours.
+# gates and the register st_data[13]), 555 buffers that take the new loads of
+# the released nets the cones read (512 of them table registers), and about
+# a sixth more for repair buffers; 34 swept gates of the old status word; no
+# released cell resized. Nets: the 1,844 whose pins change in the cones, the
+# 555 new branches, the 68 rotation-select inputs that swap nets (the
+# rotation order), and the 193 of the scan-enable tree that are routed again.
 [[goal]]
 figure = "cells_added"
-max = 1400
+max = 2100
 
 [[goal]]
 figure = "cells_removed"
@@ -81,4 +84,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2200
+max = 2900

@@ -11,7 +11,9 @@ structure and also in function over random values of the cone's leaves (the
 Liberty functions of the cells give the function). Synthesis restructures
 logic of an edited module that did not change, and such cones stay as they
 are. The patch holds every gate of each changed cone, any new register and
-the rewiring of the endpoint, as Tcl lists that eco_readback.tcl reads."""
+the rewiring of the endpoint, as Tcl lists that eco_readback.tcl reads. A
+changed register input whose new function a released register input already
+has is rewired to that input's net instead (a changed order of wires)."""
 
 import gzip
 import json
@@ -220,10 +222,27 @@ def main():
     new_registers = sorted(set(patched.registers) - set(frozen.registers))
     lost_registers = sorted(set(frozen.registers) - set(patched.registers))
 
+    # A changed register input whose new function a released register input
+    # already has takes that input's net, so that a changed order of wires
+    # costs no gates. Constants are left to the cones.
+    frozen_inputs = {}
+    for key, bit in frozen_points.items():
+        if key.startswith("register "):
+            frozen_inputs.setdefault(frozen_values.value(bit), []).append(key)
+    mask = (1 << PATTERNS) - 1
+    reused = {}
+    for key in changed:
+        if not key.startswith("register ") or key.split(" ")[1] in new_registers:
+            continue
+        value = patched_values.value(patched_points[key])
+        if value not in (0, mask) and value in frozen_inputs:
+            reused[key] = sorted(frozen_inputs[value])
+
     # Gates of the new cones
     gates = set()
     for key in changed:
-        patched.cone(patched_points[key], gates)
+        if key not in reused:
+            patched.cone(patched_points[key], gates)
 
     def net_of(bit):
         if isinstance(bit, str):
@@ -261,6 +280,10 @@ def main():
     for key in changed:
         if key.startswith("register ") and key.split(" ")[1] in new_registers:
             continue
+        if key in reused:
+            sources = " ".join(tcl_word(source) for source in reused[key])
+            lines.append(f"  {{{tcl_word(key)} {{reuse {{{sources}}}}}}}")
+            continue
         lines.append(f"  {{{tcl_word(key)} {tcl_word(net_of(patched_points[key]))}}}")
     lines.append("}")
     open(patch_file, "w").write("\n".join(lines) + "\n")
@@ -270,6 +293,9 @@ def main():
         report.write(f"endpoints changed {len(changed)}\n")
         for key in changed:
             report.write(f"changed {key}\n")
+        report.write(f"endpoints reusing a released input's net {len(reused)}\n")
+        for key, sources in reused.items():
+            report.write(f"reused {key} from {len(sources)} inputs, the first {sources[0]}\n")
         report.write(f"endpoints restructured {len(restructured)} (same function over {PATTERNS} random values, kept)\n")
         for key in restructured:
             report.write(f"restructured {key}\n")

@@ -129,6 +129,77 @@ set new_nets [dict create]
 set new_insts {}
 set tie_count 0
 
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# An endpoint that reuses a released input takes the net of an input of
+# that function, as the released route left it. Endpoints that can swap
+# nets with each other are paired first, nearest pairs first, so that no
+# released net loses its last load and no released cell is swept; the rest
+# take the nearest such input.
+proc point_pin {point} {
+    lassign $point kind name pin
+    return [[dict get $::by_register $name] findITerm $pin]
+}
+proc pin_distance {a b} {
+    lassign [pin_xy $a] ax ay
+    lassign [pin_xy $b] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set reuse_sources [dict create]
+foreach endpoint $patch_endpoints {
+    lassign $endpoint point spec
+    if {[lindex $spec 0] eq "reuse"} {
+        dict set reuse_sources $point [lindex $spec 1]
+    }
+}
+set swaps {}
+dict for {point sources} $reuse_sources {
+    foreach source $sources {
+        if {[string compare $point $source] < 0 && [dict exists $reuse_sources $source] &&
+            $point in [dict get $reuse_sources $source]} {
+            lappend swaps [list [pin_distance [point_pin $point] [point_pin $source]] $point $source]
+        }
+    }
+}
+set reuse_nets [dict create]
+set reuse_from [dict create]
+foreach swap [lsort -real -index 0 $swaps] {
+    lassign $swap distance point source
+    if {[dict exists $reuse_from $point] || [dict exists $reuse_from $source]} continue
+    dict set reuse_from $point [list $source $distance]
+    dict set reuse_from $source [list $point $distance]
+}
+dict for {point sources} $reuse_sources {
+    if {![dict exists $reuse_from $point]} {
+        set best ""
+        foreach source $sources {
+            set distance [pin_distance [point_pin $point] [point_pin $source]]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $source $distance]
+            }
+        }
+        dict set reuse_from $point $best
+    }
+}
+set swapped 0
+dict for {point entry} $reuse_from {
+    lassign $entry source distance
+    set net [[point_pin $source] getNet]
+    dict set reuse_nets $point $net
+    if {[dict exists $reuse_from $source] && [lindex [dict get $reuse_from $source] 0] eq $point} { incr swapped }
+    note [format "reuse %s takes the net %s of %s, %.1f um away" [lindex $point 1] [$net getName] \
+        [lindex $source 1] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+note "[dict size $reuse_nets] endpoints take released nets, $swapped of them by swapping with another"
+
 proc resolve {spec} {
     lassign $spec kind name pin index
     switch -- $kind {
@@ -255,10 +326,14 @@ foreach endpoint $patch_endpoints {
     set iterm [[dict get $by_register $name] findITerm $pin]
     set old [$iterm getNet]
     $iterm disconnect
-    $iterm connect [resolve $spec]
+    if {[lindex $spec 0] eq "reuse"} {
+        $iterm connect [dict get $reuse_nets $point]
+    } else {
+        $iterm connect [resolve $spec]
+    }
     if {$old ne "NULL"} { lappend old_nets $old }
 }
-note "[llength $patch_cells] gates and [llength $patch_registers] registers of the patch, $tie_count tie cells, [llength $patch_endpoints] endpoints rewired"
+note "[llength $patch_cells] gates and [llength $patch_registers] registers of the patch, $tie_count tie cells, [llength $patch_endpoints] endpoints rewired ([dict size $reuse_nets] of them to released nets)"
 
 # ============================================================================
 # Sweep
@@ -451,6 +526,38 @@ detailed_placement
 check_placement -verbose
 
 # ============================================================================
+# Buffers on the new branches of released nets
+# ============================================================================
+# A released net that the new cells read keeps its released loads and route,
+# and a buffer beside its driver takes the new loads. Left on the net, the
+# branch to the fence lengthened the table registers' outputs beyond their
+# slew limit, out of the repairs' reach, since released nets are kept. The
+# new register's clock, scan enable and scan input join their nets as any
+# register of the chain does.
+estimate_parasitics -placement
+set branch_count 0
+foreach net [$block getNets] {
+    if {![dict exists $nets_before [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {![dict exists $insts_before [[$iterm getInst] getName]] &&
+                  [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+            lappend loads [sta::find_pin [$iterm getName]]
+        }
+    }
+    if {$driver eq "NULL" || ![llength $loads] || ![dict exists $insts_before [[$driver getInst] getName]]} continue
+    lassign [pin_xy $driver] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name rb_branch_$branch_count -net_name rb_branch_net_$branch_count
+    incr branch_count
+}
+note "$branch_count released nets give their new loads to a buffer beside the driver"
+
+# ============================================================================
 # Repair of the new logic
 # ============================================================================
 # New nets take the placement's estimate, and the released nets keep the
@@ -509,6 +616,24 @@ estimate_parasitics -global_routing
 read_extraction
 state repaired
 
+# Once more on the global route's estimate of the new nets, which are
+# longer than the placement's where the spine is crowded
+global_route -start_incremental {*}$grt_args
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 3 -repair_tns 100 -verbose
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin 10 -verbose
+set_dont_use $hold_buffers
+global_connect
+pad_new_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental {*}$grt_args -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_readback.rpt
+
+estimate_parasitics -global_routing
+read_extraction
+state "repaired on the global route"
+
 # Worst paths into the status register and out of it
 set status_pins [get_pins -quiet u_cfg/st_data*/D]
 note "status register pins: [llength $status_pins]"
@@ -520,6 +645,17 @@ foreach corner {slow fast} {
     report_checks -path_delay min -corner $corner -to [get_ports st_data*] -digits 1 -format end -group_path_count 3
 }
 report_checks -path_delay max -corner slow -to $status_pins -digits 1
+
+# Registers that take another released net
+set rewired_pins {}
+foreach point [dict keys $reuse_nets] {
+    lassign $point kind name pin
+    lappend rewired_pins [sta::find_pin "[[dict get $by_register $name] getName]/$pin"]
+}
+if {[llength $rewired_pins]} {
+    report_checks -path_delay max -corner slow -to $rewired_pins -digits 1 -format end -group_path_count 5
+    report_checks -path_delay min -corner fast -to $rewired_pins -digits 1 -format end -group_path_count 5
+}
 
 # ============================================================================
 # Count of the change

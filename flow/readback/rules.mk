@@ -1,14 +1,15 @@
 # ============================================================================
-# rules.mk : release 1.1, status read-back as an ECO of the released top
+# rules.mk : release 1.1 as an ECO of the released top
 # ============================================================================
 # Included by the project's Makefile. The released RTL and testbench in rtl/
-# and tb/ stay as they are; the change is the patches in eco/readback, which
-# are applied to a copy under build/readback/src.
+# and tb/ stay as they are. Release 1.1's changes are the patches in
+# eco/readback (status read-back) and eco/rotation (rotation order), applied
+# in that order to a copy under build/readback/src, and laid out in one ECO.
 
 RB_BUILD   := $(BUILD)/readback
 RB_SRC     := $(RB_BUILD)/src
 RB_STAMPS  := $(RB_BUILD)/stamps
-RB_PATCHES := eco/readback/rtl.patch eco/readback/tb.patch
+RB_PATCHES := eco/readback/rtl.patch eco/readback/tb.patch eco/rotation/rtl.patch eco/rotation/tb.patch
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -186,7 +187,45 @@ $(RB_ECO_RESULTS)/5_4_readback_clean.odb: $(RB_ECO_RESULTS)/5_4_readback_routed.
 	cp $(RB_ECO_RESULTS)/$$(basename $$input .odb).sdc $(RB_ECO_RESULTS)/5_4_readback_clean.sdc
 	test -f $(RB_ECO_REPORTS)/5_clean_drc.rpt
 
-$(RB_ECO_RESULTS)/5_route.odb: $(RB_ECO_RESULTS)/5_4_readback_clean.odb $(TOP_STAMPS)/eco_check
+# Hold misses at the fast corner that the cleaned route left, each corner
+# timed alone on the route's extraction (eco_hold_find.tcl), get delay
+# cells in front of their pins, and the nets that the cells split are routed
+# again (eco_hold.tcl). Without a miss the cleaned route passes on as it is.
+# The router's misses left are in 5_hold_drc.rpt.
+RB_HOLD_TARGET      := 3
+RB_HOLD_SETUP_FLOOR := 20
+
+$(RB_STAMPS)/hold: FORCE
+	@$(STAMP) $@ flow/readback/eco_hold_find.tcl flow/readback/eco_hold.tcl flow/ruyigi_ilv/eco_extract.tcl \
+	    $(TOP_FLOW_SDC) "target=$(RB_HOLD_TARGET)" "floor=$(RB_HOLD_SETUP_FLOOR)" "end_iter=$(RB_ROUTE_END_ITER)" \
+	    $(TOP_SETTINGS)
+
+$(RB_ECO_RESULTS)/5_4_readback_hold.odb: $(RB_ECO_RESULTS)/5_4_readback_clean.odb $(RB_STAMPS)/hold
+	rm -f $@ $(RB_ECO_RESULTS)/readback_clean.spef $(RB_ECO_RESULTS)/hold_pins.txt $(RB_ECO_REPORTS)/5_hold_drc.rpt
+	EXTRACT_ODB=$< EXTRACT_SPEF=$(RB_ECO_RESULTS)/readback_clean.spef \
+	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_readback_hold_extract
+	test -s $(RB_ECO_RESULTS)/readback_clean.spef
+	CHECK_ODB=$< CHECK_SPEF=$(RB_ECO_RESULTS)/readback_clean.spef HOLD_TARGET=$(RB_HOLD_TARGET) \
+	    HOLD_LIST=$(RB_ECO_RESULTS)/hold_pins.txt \
+	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_hold_find.tcl RUN_LOG_NAME_STEM=5_6_readback_hold_find \
+	    > $(RB_ECO_REPORTS)/hold_find.log 2>&1
+	grep -q '^complete$$' $(RB_ECO_REPORTS)/hold_find.log
+	grep '^RESULT ' $(RB_ECO_REPORTS)/hold_find.log
+	if [ -s $(RB_ECO_RESULTS)/hold_pins.txt ]; then \
+	    ECO_HOLD_IN=5_4_readback_clean.odb ECO_HOLD_OUT=5_4_readback_hold.odb \
+	    ECO_HOLD_SPEF=$(RB_ECO_RESULTS)/readback_clean.spef ECO_HOLD_LIST=$(RB_ECO_RESULTS)/hold_pins.txt \
+	    ECO_HOLD_SETUP_FLOOR=$(RB_HOLD_SETUP_FLOOR) ECO_FLOW_SDC=$(ROOT)/sdc/ruyigi_ilv.flow.sdc \
+	    ECO_ROUTE_END_ITER=$(RB_ROUTE_END_ITER) ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
+	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_readback_hold; \
+	else \
+	    cp $(RB_ECO_RESULTS)/5_4_readback_clean.sdc $(RB_ECO_RESULTS)/5_4_readback_hold.sdc; \
+	    cp $(RB_ECO_REPORTS)/5_clean_drc.rpt $(RB_ECO_REPORTS)/5_hold_drc.rpt; \
+	    cp $< $@; \
+	fi
+	test -f $(RB_ECO_REPORTS)/5_hold_drc.rpt
+	test -s $@
+
+$(RB_ECO_RESULTS)/5_route.odb: $(RB_ECO_RESULTS)/5_4_readback_hold.odb $(TOP_STAMPS)/eco_check
 	rm -f $@ $(RB_ECO_REPORTS)/eco_check.rpt $(RB_ECO_RESULTS)/readback_after.spef
 	EXTRACT_ODB=$< EXTRACT_SPEF=$(RB_ECO_RESULTS)/readback_after.spef \
 	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_readback_extract
@@ -199,8 +238,8 @@ $(RB_ECO_RESULTS)/5_route.odb: $(RB_ECO_RESULTS)/5_4_readback_clean.odb $(TOP_ST
 	    grep -q '^complete$$' $(RB_ECO_REPORTS)/eco_check_$$corner.log || exit 1; \
 	    grep '^RESULT ' $(RB_ECO_REPORTS)/eco_check_$$corner.log >> $(RB_ECO_REPORTS)/eco_check.rpt; \
 	done
-	test -f $(RB_ECO_REPORTS)/5_clean_drc.rpt
-	router=$$(grep -c 'violation type' $(RB_ECO_REPORTS)/5_clean_drc.rpt || true); \
+	test -f $(RB_ECO_REPORTS)/5_hold_drc.rpt
+	router=$$(grep -c 'violation type' $(RB_ECO_REPORTS)/5_hold_drc.rpt || true); \
 	echo "RESULT route router_violations $$router" >> $(RB_ECO_REPORTS)/eco_check.rpt
 	cat $(RB_ECO_REPORTS)/eco.rpt $(RB_ECO_REPORTS)/eco_check.rpt
 	awk '$$1 != "RESULT" { bad = 1 } \
@@ -208,7 +247,7 @@ $(RB_ECO_RESULTS)/5_route.odb: $(RB_ECO_RESULTS)/5_4_readback_clean.odb $(TOP_ST
 	     $$3 ~ /violations$$/ && $$4 != 0 { bad = 1 } \
 	     END { exit bad }' $(RB_ECO_REPORTS)/eco_check.rpt
 	test $$(grep -c '^RESULT ' $(RB_ECO_REPORTS)/eco_check.rpt) -eq 13
-	cp $(RB_ECO_RESULTS)/5_4_readback_clean.sdc $(RB_ECO_RESULTS)/5_route.sdc
+	cp $(RB_ECO_RESULTS)/5_4_readback_hold.sdc $(RB_ECO_RESULTS)/5_route.sdc
 	cp $< $@
 
 # Final database, GDS, reports and picture, as for the released top
