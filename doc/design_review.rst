@@ -151,8 +151,10 @@ The findings of the second review are listed below.
        (counts of lane groups and slot types, held to that bound between
        codewords and between partitions, with frames of N_p = 204 and 206
        among its cases)
-     - fixed in release 1.1. The ``mix`` run with this bound has not yet run
-       on the patched copy.
+     - fixed in release 1.1 (run R20): on the patched copy ``mix`` passes
+       with a largest spread of 8 LLRs. Without the rotation patch it fails
+       336 of its 448 spreads, up to 16 LLRs between codewords and 32
+       between partitions.
    * - R-2
      - Port delays had no clock reference, so two blocks could both sign off
        while the decoder lost setup.

@@ -148,3 +148,9 @@ Taking the rule off six clock nets of the released tree changes their
 wires to the default width and spacing on the same layers; what that does
 to the tree's insertion and skew is for the extraction and sign-off of
 the cleaned database to show, and is not known here.
+
+The routed database of this record kept the stage's content stamp
+(``build/readback/stamps/eco``) as written by hand after ``flow/readback``
+changed only in comments and in targets that the route does not read; the
+route itself was not run again for that stamp. The build folder of R19
+was lost with the machine, and R20 rebuilt every stage from the checkout.
