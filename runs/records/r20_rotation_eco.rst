@@ -1,0 +1,101 @@
+.. ===========================================================================
+.. r20_rotation_eco.rst : release 1.1 ECO with the rotation order
+.. ===========================================================================
+
+==========================================================
+R20 Release 1.1: rotation order and read-back in one ECO
+==========================================================
+
+Rotation order
+==============
+
+The rotator turned each beat by its count C_p mod 16. Over N_p = 16a + R
+beats of a slot type, rotations 0 to R-1 occur a + 1 times and the others a
+times. Codeword c (spine slots 2c and 2c+1) meets lane group g at the two
+adjacent rotations g-2c and g-2c-1, which usually fall on the same side of
+R, so one codeword could get two input beats of a group more than another,
+and a partition (four adjacent rotations) four more. The counters restart
+every frame, so the same codewords lose the same groups in every frame.
+
+The fix (``eco/rotation/rtl.patch``) leaves the counters of ``spn_in`` as
+they are and reverses the four bits of the count into the rotation in
+``spn_rot``: the 16 slot copies of the select register and ``rot_rotation``
+load the reversed value. In the order 0, 8, 4, 12, 2, 10, 6, 14, 1, 9, 5, 13,
+3, 11, 7, 15 any first R values meet a group at most once in a slot (R up to
+16), an aligned slot pair (R up to 8) and an aligned group of four slots (R
+up to 4). The model and the ``mix`` run follow in ``eco/rotation/tb.patch``.
+
+The old ``mix`` run accepted 16 floor(N/16) to 16 ceil(N/16) LLRs of a group
+per codeword, two input beats of spread, and passed on the old and on the
+fixed RTL alike. The new run sends seven cases of three frames (formats
+4/6 from three starts, giving N_0 of 206, 204 and 205, and 2/3, 1/2, 5/6 and
+7/9) and holds every codeword and every partition within one input beat
+(8 LLRs) of every other, per lane group and slot type. Runs on the patched
+copy with Verilator, through ``signoff run --only bench`` of private
+configurations that pointed at the two copies:
+
+==========================  ==============================================
+Copy                        ``mix``
+==========================  ==============================================
+read-back patches, new      FAIL: 336 of 448 spreads over the bound (160
+bench, old model, no        between codewords, 176 between partitions),
+rotation patch              up to 16 LLRs between codewords and 32
+                            between partitions (N_0 = 204)
+all four patches            PASS: 0 misses, largest spread 8 LLRs
+==========================  ==============================================
+
+Lines of the failing run::
+
+    RUN mix case 0: format 4/6, N_0 206, N_1 306, spread 16 LLRs over codewords, 16 over partitions, 40 misses
+    RUN mix case 1: format 4/6, N_0 204, N_1 308, spread 16 LLRs over codewords, 32 over partitions, 64 misses
+    RUN mix: 336 misses in 448 spreads
+    BENCH FAIL cycle 11679: frame 0 group 1 16QAM: dec0 codeword 1 has 192 LLRs, dec0 codeword 0 has 208
+
+With the bench's stop after ten lines lifted in a scratch copy, the case of
+the fault report is among the misses (group 9 on 16QAM beats, decoder 2's
+codeword 1 at 24 beats against 26)::
+
+    BENCH FAIL cycle 11679: frame 1 group 9 16QAM: dec2 codeword 1 has 192 LLRs, dec0 codeword 0 has 208
+
+On the patched copy in the project's build folder, ``signoff run
+signoff/ruyigi_ilv_readback.toml --only lock,design,bench,coverage,mutants``
+passed: 12 bench runs, 100% of 313 lines and 86 branches, mutants 30 of 30
+and 20 of 20 in control logic. The standard draw put no mutant on the new
+lines; 28 mutants of the reversal made by hand in scratch copies (each bit
+inverted or stuck, either path left unreversed, bits swapped) were all
+caught by ``mix`` and ``workload``. ``mix`` also passes at CT_DEPTH 16 and 32.
+
+Layout of the change
+====================
+
+The patched synthesis differs from the frozen one at 84 endpoints: the 16
+``st_data`` inputs and the output ``st_data[13]`` of the read-back, and the
+64 slot copies and 4 bits of ``rot_rotation`` of the rotation
+(``build/readback/cones/cones.rpt``). Each rotation endpoint's new function
+is the function of another released register input (bit i of a copy now
+takes what bit 3-i took), so ``cone_patch.py`` rewires it to that input's
+net instead of copying its cone. The ECO pairs the endpoints that can swap
+nets, nearest first; all 68 swapped (2 to 19 um apart in the dry run), so
+no released net lost its last load and no released cell was swept for
+them. The read-back cones are copied as in R19 (1,257 cells).
+
+The read-back cones read 555 released nets, 512 of them table-register
+outputs. R19 hung the new loads on those nets, whose wires then ran down to
+the fence, and its corner checks failed on slew (182 misses) and setup at
+SS (-55.7 ps). The ECO now gives each such net's new loads to a BUFx4 beside
+the driver, so that the released loads keep their net and the long branch
+is a new net that the repairs may buffer. The repairs run once more on the
+global route's estimate of the new nets before the detailed route.
+
+A dry run of the placement script on the top's global-route database
+(``5_1_grt.odb`` of this rebuild, no extraction) went through: 68 swaps,
+1,257 cells of the patch, 555 branch buffers, 34 gates swept, 1,812 cells
+added in all, 2,603 nets to route (2,410 with changed pins, 193 of the
+scan-enable tree).
+
+Hold at the fast corner: R19's clean-up routed released clock nets again
+without their wide-wire rule, and one register's hold fell to -7.9 ps. A
+new stage after the clean-up (``eco_hold_find.tcl``, ``eco_hold.tcl``)
+times the cleaned route's extraction at the fast corner alone and puts a
+delay cell in front of every cell input under 3 ps of hold whose setup at
+SS keeps 20 ps after three times the cell's delay.

@@ -18,68 +18,59 @@ Each release is named by its commit; the repository carries no tags.
 
 ### Release 1.1 (in progress)
 
-Release 1.1 adds read-back of FORMAT and of the 64-entry noise-to-scale
-table on the status stream (opcodes 4 and 5, status word type 2'b11,
-interface specification sections 3 and 4.3), as a functional ECO of the
-released top. The partition, its views, the floorplan, the ports and every
-placed cell of 1.0 stay as they are. The locked RTL and benches of 1.0 are
-unchanged; the change is the patches in `eco/readback/`, which make applies
-to a copy in `build/readback/src`.
+Release 1.1 is an ECO of the released top with two changes:
 
-**Status at the commit of this text: not signed off.** What was run:
+- Read-back of FORMAT and of the 64-entry noise-to-scale table on the
+  status stream (opcodes 4 and 5, status word type 2'b11, interface
+  specification sections 3 and 4.3), `eco/readback/`.
+- The rotation order: the rotator turns each beat by its count C_p mod 16
+  with the four bits reversed (interface specification section 2.4), so
+  that every codeword and every partition gets each lane group in each
+  slot type within one input beat (8 LLRs) of every other (design
+  specification section 3). With the count itself, codewords could differ
+  by two input beats and partitions by four. `eco/rotation/`.
+
+The partition, its views, the floorplan, the ports and every placed cell of
+1.0 stay as they are. The locked RTL and benches of 1.0 are unchanged; the
+patches in `eco/readback/` and then `eco/rotation/` are applied by make to a
+copy in `build/readback/src`, and both changes are laid out in one ECO of
+the released top's final database (`make top-eco-readback`).
+
+**Status at the commit of this text: not signed off.** What was run (R20,
+record `runs/records/r20_rotation_eco.rst`):
 
 - The patched RTL passes all twelve bench runs of the ECO configuration
   (`signoff run signoff/ruyigi_ilv_readback.toml --only
-  design,bench,coverage,mutants`): coverage 100% of lines and branches,
-  mutants 30 of 30 and 20 of 20 in control logic; the workload still gives
-  128 LLRs per cycle and a frame latency of 15 cycles. Its early check on
-  the patched synthesis passes, and the four-state check passes on it.
-- The cone comparison finds 16 changed endpoints (the D pins of
-  `st_data[15:0]` but `st_data[14]`, and the output `st_data[13]`, a tie cell
-  in 1.0). The ECO stage (`make top-eco-readback`) copies their cones into
-  the released final database: 1,258 cells added (1,256 gates, the
-  register `st_data[13]` and one repair buffer), 34 gates swept, no
-  released cell resized or moved, 1,845 nets with changed pins (R19).
-  Before the route, on placement estimates, the new paths read at least
-  359 ps of setup slack at SS and 71 ps of hold slack at FF; routed, they
-  fail (below).
-- CI (`.ci/run`) passed in a fresh clone with an empty HOME in 6 min 29 s
-  at commit `238c568` (11 steps, among them the ECO configuration's design,
-  bench, mutants, coverage and early checks on the patched copy). The
-  clone stood outside the project's folder, so sign-off's lock comparison
-  found no lock there and reported not applicable.
-- The ECO's placement holds the new cells in a fence below the rotator's
-  area of the spine (x 112 to 159 um, y 12 to 88 um), between the table
-  registers and the status register. Placed freely (R17), they gathered
-  among the rotator's buses, where the global route of the new nets
-  overflowed 216 times and the detailed route stalled at about 2,000
-  misses; fenced, the global route has no overflow (`make readback-judge`,
-  R18), and the detailed route falls from 12,939 misses to 19 in nine
-  rounds, 48 minutes (R19, repeating R18 to the count).
-- The router stops at a few released scan flip-flop pins when it rips up
-  their nets (DRT-1231, no access point). The pins that stopped R17 and R18
-  start with their nets unrouted (`flow/readback/free_pins.txt`), and each
-  later stop adds the pins it names and starts a fresh attempt.
-- The route's 19 misses after round 8 were `Rect Only` on the wide wires
-  (rule `clock_trunk`) of six clock nets that the router had ripped up, and
-  one spacing miss on a new net. The clean-up stage
-  (`flow/readback/eco_clean.tcl`) routes those nets again in a session of
-  its own, without the clock rule (kept, it left 72 misses and an open
-  clock net): it reached 0 router misses (R19).
-- **Open, failing:** the cleaned route fails the stage's corner checks
-  (each corner timed alone on its extraction, R19): setup -55.7 ps at SS
-  on four new paths into `st_data`, 182 slew misses at SS, hold -7.9 ps at
-  FF on the input `dm_llr[413]`. The slew misses lie on 46 table-register
-  outputs and their loads: each register now also drives a wire down to
-  the fence, and the ECO kept every released net from its repairs, which
-  ran on placement estimates. The hold miss is at a register whose clock
-  leaf net lost the wide-wire rule in the clean-up. The record
-  (`runs/records/r19_eco_route_cleanup.rst`) gives the paths and the fix
-  for the next run: a buffer on the new branch of each released net that
-  gains loads, or the multiplexer's first level beside the table registers,
-  and the clock rule kept. The ECO's sign-off, the own checks on its data,
-  the 1.1 package and the reading of its Liberty models against flat
-  timing have not run; `signoff/pending` lists them.
+  lock,design,bench,coverage,mutants`): coverage 100% of 313 lines and 86
+  branches, mutants 30 of 30 and 20 of 20 in control logic; the workload
+  still gives 128 LLRs per cycle and a frame latency of 15 cycles. The
+  `mix` run holds every codeword and every partition within 8 LLRs of every
+  other per lane group and slot type over seven cases (N_0 of 204, 205 and
+  206 among them); without the rotation patch it fails 336 of its 448
+  spreads.
+- The cone comparison finds 84 changed endpoints: the 16 status-word
+  inputs and the output `st_data[13]` of the read-back, and the 64 slot
+  copies of the rotator's select register and the 4 bits of `rot_rotation`.
+  Each rotation endpoint now takes the function of another released
+  register input, so the ECO swaps their nets (68 swaps, no gate added).
+  The read-back cones are copied into the released database as 1,257
+  cells, and the 555 released nets that they read give their new loads to
+  a buffer beside the driver.
+- The ECO's layout of R20 is listed under the run's record as it lands; the
+  ECO's sign-off, the own checks on its data, the 1.1 package and the
+  reading of its Liberty models against flat timing are listed in
+  `signoff/pending` until they pass.
+- R19, the read-back ECO alone without the branch buffers, routed clean
+  after a clean-up stage but failed its corner checks (setup -55.7 ps at SS
+  on new paths into `st_data`, 182 slew misses at SS on table-register
+  outputs, hold -7.9 ps at FF where the clean-up had taken the wide-wire
+  rule off a clock net); `runs/records/r19_eco_route_cleanup.rst`.
+- CI (`.ci/run`) passed in a fresh clone with an empty HOME in 17 min at
+  commit `1281718` (11 steps, among them the ECO configuration's lock,
+  design, bench, mutants, coverage and early checks on the patched copy
+  with both changes), on a machine that was also routing the top.
+- No ECO script or patch was retired by the rotation change: it is laid out
+  in the same ECO as the read-back, whose scripts all run.
 
 ### Release 1.0
 
@@ -112,7 +103,7 @@ says so.
 | Setup at SS 0.63 V 100 C, 914 ps | 0 ps | partition +2.07 ps; top +4.49 ps (func), +6,781.6 ps (shift) | R15 sign-off | met |
 | Hold at FF | 0 ps | partition +8.64 ps; top +2.98 ps | R15 sign-off | met |
 | Flat setup and hold across both levels | 0 ps | setup +3.72 ps at SS, hold +2.98 ps at FF, every mode and corner | own check `flat_timing`, R15 | met |
-| Throughput | 128 LLRs per cycle | 128; 128 on the 1.1 RTL | bench `workload`, R15; 1.1 bench on the patched copy | met |
+| Throughput | 128 LLRs per cycle | 128; 128 on the 1.1 RTL | bench `workload`, R15; 1.1 bench on the patched copy, R20 | met |
 | Frame latency | at most 48 cycles | 15 (CT_DEPTH 8); 15 on the 1.1 RTL | bench `workload`, R15; 1.1 bench | met |
 | Latency to the far partition's input register | at most 5 cycles | 4 | own check `latency`, R15 | met |
 | Clock insertion | at most 600 ps | both levels 486.9 ps at SS, 326.4 ps at FF | own check `insertion`, R15 | met |
@@ -126,7 +117,7 @@ says so.
 | Slew, capacitance, fanout | Liberty limits | clean at both levels | R15 sign-off | met |
 | Scan enable at SS | within a 10 ns shift cycle | worst arrival 1,063.1 ps from the port, slew 222.8 ps | R15, flow report `scan_enable.rpt` | met |
 | Function, coverage, mutants | sign-off bars | 100% lines and branches; mutants pass at both levels (partition 96.7% with one equivalent survivor); 1.1: 12 runs pass, 100% lines and branches, mutants 30/30 and 20/20 | R15 sign-off; 1.1 `--only design,bench,coverage,mutants` | met |
-| Read-back ECO size | set before the run in the ECO configuration: at most 1,400 cells added, 40 removed, 0 resized, 2,200 nets rerouted | 1,258 added, 34 removed, 0 resized, 2,038 nets (1,845 with changed pins, 193 of the scan-enable tree), and 3 released nets whose pins stopped the router, then 9 nets in the clean-up | ECO stage, R19 (route clean, corner checks failing) | open |
+| ECO size (1.1) | set before the run in the ECO configuration: at most 2,100 cells added, 40 removed, 0 resized, 2,900 nets rerouted | dry run of the placement script on the top's global route (R20): 1,812 added, 34 removed, 0 resized, 2,603 nets to route; the layout's own count is in R20's record | R20 | open |
 | Cells | about 115,000 | 115,474 logic cells across both levels in sign-off; placed 29,463 top and 4 x 29,551 | R15 | reported |
 
 Figures through the SRAMs rest on their typical-only timing views and are
@@ -153,7 +144,7 @@ platform of the flow scripts.
 | `make checks` | the project's own checks across both levels |
 | `make signoff` | release run of 1.1: both levels of 1.0 to GDS and signed off, the read-back ECO, its sign-off and the own checks on its data; step times in `build/release/steps.log` |
 | `make readback-src`, `make readback-synth` | patched copy of the RTL and benches of 1.1 in `build/readback/src`, and the synthesis of its spine |
-| `make top-eco-readback` | read-back ECO of the released top's final database, routed, checked at each corner and written to GDS |
+| `make top-eco-readback` | ECO of release 1.1 on the released top's final database: placed, routed, cleaned, hold-mended, checked at each corner and written to GDS |
 | `make checks-readback` | the project's own checks on the ECO's data |
 | `make readback-trial RB_TRIAL=name RB_FENCE='x0 y0 x1 y1'` | the ECO's patch, placement and repair in `build/readback/trial/name`, judged at global route |
 | `make readback-judge JUDGE_ODB=path` | global route of a placed database's unrouted nets over what the released wires leave, with congestion markers counted by area |
@@ -175,7 +166,7 @@ platform of the flow scripts.
 | `sdc/` | constraints by level and mode |
 | `flow/` | flow library: shared scripts and the setup, floorplan, power grid and clock scripts of each level |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `eco/` | patches of release 1.1 to the locked RTL and benches |
+| `eco/` | patches of release 1.1 to the locked RTL and benches (`readback/`, `rotation/`) |
 | `scripts/` | simulation, depth sweep, CI and the project's own checks |
 | `doc/` | design specification, interface specification, design review, integration notes |
 | `runs/` | table of runs, run records, pictures |
@@ -194,11 +185,13 @@ known besides.
 - The ECO's router ends its rounds at 8 (`RB_ROUTE_END_ITER`): the misses
   left then are routed again by the clean-up stage, which takes the
   non-default rule off the nets it routes (seven clock nets of the released
-  tree in R19).
+  tree in R19). The hold stage after it mends fast-corner hold misses with
+  delay cells, but the tree's insertion and skew on those nets are judged
+  only by sign-off.
 
 - The two thinnest paths of 1.0 stay as they are, since the RTL is frozen and
   the ECO's cells are kept off both. The new cells drive only `st_data` and
-  load only register outputs, while the top's path starts at a port and
+  the new branches of register outputs, and load only register outputs, while the top's path starts at a port and
   the partition's lies inside the partition. The top's worst setup path at SS (+4.5 ps) runs from the `dm_cfg`
   port through the beat decode and a 117 ps hold buffer into the enable of
   the clock gate `u_in/u_gate_noise`, whose enable sees 235 ps of slew from
@@ -254,7 +247,8 @@ known besides.
   `scripts/records/flat_paths.py`, the flat check's reading of the reference
   line of the constraints and the partition ECO's pass gate were each seen
   to fail on a bad input by hand.
-- The equivalence of the rotation change to the previous RTL is proved over
+- The equivalence of 1.0's registered rotation select (the select computed
+  a cycle early, `scripts/records/rotation_equiv.sh`) to the RTL before it is proved over
   bounded runs (40 half-cycles for the input stage, 8 for the rotator and
   the header lookup), not by induction; the benches and sign-off's own
   equivalence of RTL and netlist cover the rest.
