@@ -90,7 +90,10 @@ $(RB_CONES)/patch.tcl: $(RB_CONES)/frozen.json $(RB_CONES)/patched.json flow/rea
 RB_ECO         := $(RB_BUILD)/eco
 RB_ECO_RESULTS := $(RB_ECO)/results
 RB_ECO_REPORTS := $(RB_ECO)/reports
-RB_ECO_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_ORFS_VARS) \
+# Twelve threads, fixed, so that the ECO's route repeats exactly. The
+# released top's own stages keep their six.
+RB_THREADS     := 12
+RB_ECO_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_ORFS_VARS) NUM_CORES=$(RB_THREADS) \
                   RESULTS_DIR=$(RB_ECO_RESULTS) REPORTS_DIR=$(RB_ECO_REPORTS) LOG_DIR=$(RB_ECO)/logs
 RB_SCAN_NEIGHBOUR := u_cfg/st_data[12]
 RB_PLACE_DENSITY  := 0.6
@@ -114,11 +117,11 @@ $(RB_STAMPS)/eco: $(RB_CONES)/patch.tcl FORCE
 	@$(STAMP) $@ $(RB_CONES)/patch.tcl flow/readback/eco_readback.tcl flow/readback/eco_route.tcl \
 	    flow/readback/free_pins.txt $(TOP_FLOW_SDC) \
 	    "neighbour=$(RB_SCAN_NEIGHBOUR)" "density=$(RB_PLACE_DENSITY)" "fence=$(RB_FENCE)" \
-	    "end_iter=$(RB_ROUTE_END_ITER)" $(TOP_SETTINGS)
+	    "end_iter=$(RB_ROUTE_END_ITER)" "eco_threads=$(RB_THREADS)" $(TOP_SETTINGS)
 
 $(RB_STAMPS)/clean: FORCE
 	@$(STAMP) $@ flow/readback/eco_clean.tcl flow/readback/clean_pins.txt "end_iter=$(RB_ROUTE_END_ITER)" \
-	    "drop_rule=$(RB_CLEAN_DROP_RULE)" \
+	    "drop_rule=$(RB_CLEAN_DROP_RULE)" "eco_threads=$(RB_THREADS)" \
 	    $(TOP_SETTINGS)
 
 # The router runs in a session of its own. A released pin that lost its
@@ -198,7 +201,7 @@ RB_HOLD_SETUP_FLOOR := 20
 $(RB_STAMPS)/hold: FORCE
 	@$(STAMP) $@ flow/readback/eco_hold_find.tcl flow/readback/eco_hold.tcl flow/ruyigi_ilv/eco_extract.tcl \
 	    $(TOP_FLOW_SDC) "target=$(RB_HOLD_TARGET)" "floor=$(RB_HOLD_SETUP_FLOOR)" "end_iter=$(RB_ROUTE_END_ITER)" \
-	    $(TOP_SETTINGS)
+	    "eco_threads=$(RB_THREADS)" $(TOP_SETTINGS)
 
 $(RB_ECO_RESULTS)/5_4_readback_hold.odb: $(RB_ECO_RESULTS)/5_4_readback_clean.odb $(RB_STAMPS)/hold
 	rm -f $@ $(RB_ECO_RESULTS)/readback_clean.spef $(RB_ECO_RESULTS)/hold_pins.txt $(RB_ECO_REPORTS)/5_hold_drc.rpt
