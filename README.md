@@ -262,3 +262,9 @@ known besides.
   judged no antenna rule.
 - The SRAMs' timing and power views are typical only; every figure through
   them is an estimate.
+- The top's flow settings (`flow/ruyigi_ilv/config.mk`, section on
+  libraries) say that RVT is barred from mapping and repair, while the top's
+  hold repair at the partitions' inputs and the 1.1 ECO's hold stage use RVT
+  delay cells (the design specification, section 9, lists the flavours as
+  built). The file is a content input of every stage of the released top,
+  so its comment is left as it is until the top is laid out again.
