@@ -224,3 +224,13 @@ figure that the stage does not give.
      - 0 (router, after clean-up)
      - 30,687 (top, placed)
      - records/r19_eco_route_cleanup.rst
+   * - R20
+     - ilv_part, ruyigi_ilv 1.0 rebuilt; release 1.1 ECO
+     - rebuild from an empty build folder at 1f10050 (partition and top run side by side, six threads each): partition to views in 84 minutes, views equal to the committed ones byte for byte, sign-off SIGNOFF PASS with R14's figures; top route, then its own full reroute of the signal nets; 1.1 ECO (read-back with buffered branches and the rotation order) queued behind the top's final database
+     - +2.07 (partition sign-off)
+     - \-
+     - +8.64 (partition sign-off)
+     - \-
+     - \-
+     - 25,750 (partition synthesis)
+     - records/r20_rotation_eco.rst

@@ -99,3 +99,34 @@ new stage after the clean-up (``eco_hold_find.tcl``, ``eco_hold.tcl``)
 times the cleaned route's extraction at the fast corner alone and puts a
 delay cell in front of every cell input under 3 ps of hold whose setup at
 SS keeps 20 ps after three times the cell's delay.
+
+Rebuild of release 1.0
+======================
+
+The build folder began empty. The partition's flow and the top's flow to
+the final database ran side by side from 09:20 UTC at commit ``1f10050``
+(six threads each; the top reads the committed partition views, so it does
+not wait for the partition), and the ECO was queued behind the top's final
+database. Step times from ``build/logs-session/steps.log`` and the flow logs:
+
+==========================  ===========  ===========  ==================================
+Step                        Start (UTC)  End (UTC)    Result
+==========================  ===========  ===========  ==================================
+partition flow to views     09:20        10:44        views equal to the committed ones
+                                                      byte for byte
+partition sign-off          10:44        11:08        SIGNOFF PASS, 28 checks, setup
+                                                      +2.07 ps, hold +8.64 ps, 79.5 mW
+                                                      (R14's figures, ``runs/signoff.csv``
+                                                      unchanged)
+top synthesis to global     09:20        09:48
+route
+top detailed route          09:48        12:22        1 violation left, as in R15
+                                                      (2 h 29 min, 12 h of CPU)
+top ECO (full reroute of    12:23        running      23,764 violations in the first
+the signal nets)                                      round, 84 at 14:32
+==========================  ===========  ===========  ==================================
+
+The top's detailed route took 2 h 29 min here against about an hour in
+R15's release run; the machine also ran CI, the partition's sign-off and
+bench runs beside it in the first two hours, and its later rounds ran
+alone at about five cores.
