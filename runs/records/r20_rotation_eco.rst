@@ -126,7 +126,8 @@ top ECO (full reroute of    12:23        running      23,764 violations in the f
 the signal nets)                                      round, 84 at 14:32
 ==========================  ===========  ===========  ==================================
 
-The top's detailed route took 2 h 29 min here against about an hour in
-R15's release run; the machine also ran CI, the partition's sign-off and
-bench runs beside it in the first two hours, and its later rounds ran
-alone at about five cores.
+The top's detailed route alone took 2 h 29 min here, while R15's whole top
+flow took 2 h 46 min (``r15_release_steps.log``); the machine also ran CI,
+the partition's sign-off and bench runs beside it in the first two hours,
+and its later rounds ran alone at about five cores. Why the route took so
+much longer on the same inputs was not found.
