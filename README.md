@@ -56,10 +56,16 @@ record `runs/records/r20_rotation_eco.rst`):
   The read-back cones are copied into the released database as 1,257
   cells, and the 555 released nets that they read give their new loads to
   a buffer beside the driver.
-- The ECO's layout of R20 is listed under the run's record as it lands; the
-  ECO's sign-off, the own checks on its data, the 1.1 package and the
-  reading of its Liberty models against flat timing are listed in
-  `signoff/pending` until they pass.
+- The ECO has not been laid out at the commit of this text. The build
+  folder began empty, and release 1.0 was rebuilt from the checkout first
+  (R20): the partition's views came out equal to the committed ones and
+  its sign-off passed with R14's figures, while the top's route and its own
+  full reroute of the signal nets were still running, so the ECO stage had
+  not started. A dry run of the ECO's placement script on the rebuilt top's
+  global route went through every step (swaps, cones, branch buffers,
+  both repairs, global route). The ECO's sign-off, the own checks on its
+  data, the 1.1 package and the reading of its Liberty models against flat
+  timing are listed in `signoff/pending`.
 - R19, the read-back ECO alone without the branch buffers, routed clean
   after a clean-up stage but failed its corner checks (setup -55.7 ps at SS
   on new paths into `st_data`, 182 slew misses at SS on table-register
