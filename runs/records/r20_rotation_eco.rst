@@ -122,8 +122,11 @@ top synthesis to global     09:20        09:48
 route
 top detailed route          09:48        12:22        1 violation left, as in R15
                                                       (2 h 29 min, 12 h of CPU)
-top ECO (full reroute of    12:23        running      23,764 violations in the first
-the signal nets)                                      round, 84 at 14:32
+top ECO (full reroute of    12:23        15:13        0 violations; route check at each
+the signal nets), checks,                             corner alone: setup +14.2 ps SS,
+final database                                        hold +1.1 ps FF, slew and
+                                                      capacitance clean (R15's figures)
+1.1 ECO                     15:13        running      see below
 ==========================  ===========  ===========  ==================================
 
 The top's detailed route alone took 2 h 29 min here, while R15's whole top
@@ -131,3 +134,36 @@ flow took 2 h 46 min (``r15_release_steps.log``); the machine also ran CI,
 the partition's sign-off and bench runs beside it in the first two hours,
 and its later rounds ran alone at about five cores. Why the route took so
 much longer on the same inputs was not found.
+
+ECO placement
+=============
+
+``make top-eco-readback`` on the rebuilt final database, from 15:13 UTC at
+twelve threads. The placement stage's report (``eco.rpt``) and log, in the
+session's own multi-corner timing, on the released extraction for the
+released nets and the global route's estimate for the new ones:
+
+================================  =========================================
+Item                              Result
+================================  =========================================
+rotation endpoints                68, all swapped in pairs
+patch                             1,256 gates and the register
+                                  ``st_data[13]``, 34 gates swept
+branch buffers                    555
+cells added                       1,814 (no released cell resized or moved)
+nets to route                     2,605 (2,412 with changed pins, 193 of the
+                                  scan-enable tree)
+worst slack, whole design         unchanged by the patch: setup +16.3 ps at
+                                  SS, hold -1.0 ps at FF (the session's
+                                  multi-corner reading of the released
+                                  route, +1.1 ps with the corner alone)
+new paths into ``st_data``        setup +330.8 ps at SS, hold +41.3 ps at FF
+rotation selects                  setup +51.7 ps at SS, hold +12.9 ps at FF
+slew and capacitance              0 violations
+================================  =========================================
+
+The incremental global route ended with GRT-0115 (finished with
+congestion) once, after the first repair; the stage writes no overflow
+count for an incremental route, so the congestion was not measured here.
+The detailed route's first round left 6,735 violations, against 12,939 in
+R19.
