@@ -143,9 +143,9 @@ twelve threads. The placement stage's report (``eco.rpt``) and log, in the
 session's own multi-corner timing, on the released extraction for the
 released nets and the global route's estimate for the new ones:
 
-================================  =========================================
+================================  ============================================
 Item                              Result
-================================  =========================================
+================================  ============================================
 rotation endpoints                68, all swapped in pairs
 patch                             1,256 gates and the register
                                   ``st_data[13]``, 34 gates swept
@@ -160,7 +160,7 @@ worst slack, whole design         unchanged by the patch: setup +16.3 ps at
 new paths into ``st_data``        setup +330.8 ps at SS, hold +41.3 ps at FF
 rotation selects                  setup +51.7 ps at SS, hold +12.9 ps at FF
 slew and capacitance              0 violations
-================================  =========================================
+================================  ============================================
 
 The incremental global route ended with GRT-0115 (finished with
 congestion) once, after the first repair; the stage writes no overflow
