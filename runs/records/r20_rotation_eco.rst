@@ -165,5 +165,20 @@ slew and capacitance              0 violations
 The incremental global route ended with GRT-0115 (finished with
 congestion) once, after the first repair; the stage writes no overflow
 count for an incremental route, so the congestion was not measured here.
-The detailed route's first round left 6,735 violations, against 12,939 in
-R19.
+ECO route
+=========
+
+One attempt, with the three pins of ``flow/readback/free_pins.txt`` freed
+first, 45 minutes at twelve threads (R19: 48 at six). Misses after each
+round: 14,326, 2,593, 2,095, 348, 99, 16, 10, 6 (R19: 12,939 to 19). The six
+left are ``Rect Only`` on the wide wires of two released clock nets that the
+router ripped up, ``clknet_2_3__leaf_u_in/llr_clk`` and
+``clknet_3_0_0_u_cfg/g_table[1].table_clk``.
+
+The clean-up stage then routes those nets again without the clock rule, and
+also the two entries of ``flow/readback/clean_pins.txt`` from R19: the
+scan-enable net of ``u_rot/rot_scale[45]`` and the clock net
+``clknet_3_1__leaf_u_rot/llr_clk``, which thus loses its rule too although
+it had no miss in this route. That list is kept from R19's placement and is
+a weakness of the stage: a clock net on it is routed without its rule
+whether or not this placement needs it.
