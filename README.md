@@ -56,16 +56,21 @@ record `runs/records/r20_rotation_eco.rst`):
   The read-back cones are copied into the released database as 1,257
   cells, and the 555 released nets that they read give their new loads to
   a buffer beside the driver.
-- The ECO has not been laid out at the commit of this text. The build
-  folder began empty, and release 1.0 was rebuilt from the checkout first
-  (R20): the partition's views came out equal to the committed ones and
-  its sign-off passed with R14's figures, while the top's route and its own
-  full reroute of the signal nets were still running, so the ECO stage had
-  not started. A dry run of the ECO's placement script on the rebuilt top's
-  global route went through every step (swaps, cones, branch buffers,
-  both repairs, global route). The ECO's sign-off, the own checks on its
-  data, the 1.1 package and the reading of its Liberty models against flat
-  timing are listed in `signoff/pending`.
+- The ECO's layout is not finished at the commit of this text (R20). The
+  build folder began empty, and release 1.0 was rebuilt from the checkout
+  first: the partition's views came out equal to the committed ones and its
+  sign-off passed with R14's figures, and the top's route check gave R15's
+  figures (setup +14.2 ps at SS, hold +1.1 ps at FF, no router violation).
+  The ECO then placed 1,814 cells (1,256 gates, `st_data[13]`, 555 branch
+  buffers, repair buffers), swept 34 gates and swapped the 68 rotation
+  selects; on the global route the new paths into `st_data` read +330.8 ps
+  of setup at SS and +41.3 ps of hold at FF, the rotation selects +51.7 ps
+  and +12.9 ps, with no slew or capacitance miss. The detailed route ended
+  at 6 misses after 8 rounds in 45 minutes (Rect Only on two released clock
+  nets' wide wires), and the clean-up, hold, corner-check, final and GDS
+  stages were still to run. The ECO's sign-off, the own checks on its data,
+  the 1.1 package and the reading of its Liberty models against flat timing
+  have not run; `signoff/pending` lists them.
 - R19, the read-back ECO alone without the branch buffers, routed clean
   after a clean-up stage but failed its corner checks (setup -55.7 ps at SS
   on new paths into `st_data`, 182 slew misses at SS on table-register
