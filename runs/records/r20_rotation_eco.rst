@@ -182,3 +182,20 @@ scan-enable net of ``u_rot/rot_scale[45]`` and the clock net
 it had no miss in this route. That list is kept from R19's placement and is
 a weakness of the stage: a clock net on it is routed without its rule
 whether or not this placement needs it.
+
+Where the run stood at the end of the session
+=============================================
+
+At 16:30 UTC the clean-up's first round (four nets freed, three clock
+nets without their rule) had gone from 74 misses after its first pass to 6
+after its second, and was still routing. The hold stage, the corner checks
+on the extraction, the final database and the GDS had not run, nor had the
+ECO's sign-off, the own checks on its data, the 1.1 package and the Liberty
+comparison. The routed database (``5_4_readback_routed.odb``) and every
+earlier stage stay in the build folder, keyed by content, so a later
+``make top-eco-readback`` starts from the clean-up. The 1.0 top's sign-off
+on the rebuilt data was not run in this session.
+
+Not checked here: whether the ripped-up clock nets and the three nets that
+lose their rule move the tree's insertion and skew, which the hold stage
+and sign-off are to show.
