@@ -188,7 +188,10 @@ Where the run stood at the end of the session
 
 At 16:30 UTC the clean-up's first round (four nets freed, three clock
 nets without their rule) had gone from 74 misses after its first pass to 6
-after its second, and was still routing. The hold stage, the corner checks
+after its second. Its session then stopped on a pin or net that it named
+(``clean_pins.txt`` grew from its two seeded entries), and at 16:50 UTC a
+second attempt of the round was routing at 112 misses after its first
+pass. The hold stage, the corner checks
 on the extraction, the final database and the GDS had not run, nor had the
 ECO's sign-off, the own checks on its data, the 1.1 package and the Liberty
 comparison. The routed database (``5_4_readback_routed.odb``) and every
