@@ -189,9 +189,14 @@ Where the run stood at the end of the session
 At 16:30 UTC the clean-up's first round (four nets freed, three clock
 nets without their rule) had gone from 74 misses after its first pass to 6
 after its second. Its session then stopped on a pin or net that it named
-(``clean_pins.txt`` grew from its two seeded entries), and at 16:50 UTC a
-second attempt of the round was routing at 112 misses after its first
-pass. The hold stage, the corner checks
+(``clean_pins.txt`` grew from its two seeded entries by two clock nets
+that the router had left open, DRT-0206: ``clknet_0_clk_regs``, the root
+net of the register tree, and ``clknet_0_u_cfg/g_table[0].table_clk``),
+and at 16:50 UTC a second attempt of the round was routing at 112 misses
+after its first pass. Routing the register tree's root net again without
+its rule is a risk to insertion and skew that the next session must judge
+before accepting this clean-up; keeping the rule on the tree's root and
+trunk nets, or restoring their released wires, are the alternatives. The hold stage, the corner checks
 on the extraction, the final database and the GDS had not run, nor had the
 ECO's sign-off, the own checks on its data, the 1.1 package and the Liberty
 comparison. The routed database (``5_4_readback_routed.odb``) and every
