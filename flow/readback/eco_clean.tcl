@@ -9,7 +9,10 @@
 #
 # Each net named in a miss loses its wires and is routed again, and with
 # ECO_CLEAN_DROP_RULE its non-default rule too, as the released top's own
-# ECO did for the trunk net whose wide wire the router could not fit. In
+# ECO did for the trunk net whose wide wire the router could not fit. A net
+# that is routed again only because it is listed in ECO_FREE_PINS keeps its
+# rule: in R20 that list named the register tree's root net, whose wires the
+# router had left open, not too close. In
 # R19 the misses were Rect Only at the joins of six clock nets' wide wires:
 # routed again with the rule, 72 misses were left after three rounds;
 # without it, 4. A released pin without an access point stops the
@@ -48,12 +51,14 @@ if {$markers == 0} {
     utl::error FLW 996 "The router's report names no miss; nothing to route again."
 }
 set nets [dict create]
+set missed {}
 foreach entry [lsort -unique [regexp -all -inline {net:\S+} $text]] {
     set net [find_net [string range $entry 4 end]]
     if {[$net getSigType] in {POWER GROUND}} {
         utl::error FLW 998 "A miss names supply net [$net getName], which the ECO does not route."
     }
     dict set nets [$net getName] $net
+    lappend missed [$net getName]
 }
 note "clean round $round: $markers misses on [dict size $nets] nets"
 
@@ -84,7 +89,7 @@ foreach pin $free_pins {
 set grt_args {-congestion_iterations 5 -critical_nets_percentage 0}
 global_route -start_incremental {*}$grt_args
 dict for {name net} $nets {
-    if {$::env(ECO_CLEAN_DROP_RULE) && [$net getNonDefaultRule] ne "NULL"} {
+    if {$::env(ECO_CLEAN_DROP_RULE) && $name in $missed && [$net getNonDefaultRule] ne "NULL"} {
         note "net $name loses its non-default rule [[$net getNonDefaultRule] getName]"
         $net setNonDefaultRule NULL
     }
