@@ -228,7 +228,31 @@ $(RB_ECO_RESULTS)/5_4_readback_hold.odb: $(RB_ECO_RESULTS)/5_4_readback_clean.od
 	test -f $(RB_ECO_REPORTS)/5_hold_drc.rpt
 	test -s $@
 
-$(RB_ECO_RESULTS)/5_route.odb: $(RB_ECO_RESULTS)/5_4_readback_hold.odb $(TOP_STAMPS)/eco_check
+# Setup and slew on the extracted route (eco_setup.tcl): new cells on paths
+# under RB_SETUP_TARGET at SS take a stronger size of their own function,
+# and released nets over their slew limit give their loads to a buffer
+# beside the driver; the nets on the changed cells' pins are routed again.
+# The router's misses left are in 5_setup_drc.rpt.
+RB_SETUP_TARGET := 25
+
+$(RB_STAMPS)/setup: FORCE
+	@$(STAMP) $@ flow/readback/eco_setup.tcl flow/ruyigi_ilv/eco_extract.tcl $(TOP_FLOW_SDC) \
+	    "target=$(RB_SETUP_TARGET)" "end_iter=$(RB_ROUTE_END_ITER)" "eco_threads=$(RB_THREADS)" $(TOP_SETTINGS)
+
+$(RB_ECO_RESULTS)/5_4_readback_setup.odb: $(RB_ECO_RESULTS)/5_4_readback_hold.odb $(RB_STAMPS)/setup
+	rm -f $@ $(RB_ECO_RESULTS)/readback_hold.spef $(RB_ECO_REPORTS)/5_setup_drc.rpt
+	EXTRACT_ODB=$< EXTRACT_SPEF=$(RB_ECO_RESULTS)/readback_hold.spef \
+	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_readback_setup_extract
+	test -s $(RB_ECO_RESULTS)/readback_hold.spef
+	ECO_SETUP_IN=5_4_readback_hold.odb ECO_SETUP_OUT=5_4_readback_setup.odb \
+	    ECO_SETUP_SPEF=$(RB_ECO_RESULTS)/readback_hold.spef ECO_SETUP_TARGET=$(RB_SETUP_TARGET) \
+	    ECO_FLOW_SDC=$(ROOT)/sdc/ruyigi_ilv.flow.sdc \
+	    ECO_ROUTE_END_ITER=$(RB_ROUTE_END_ITER) ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
+	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_setup.tcl RUN_LOG_NAME_STEM=5_6_readback_setup
+	test -f $(RB_ECO_REPORTS)/5_setup_drc.rpt
+	test -s $@
+
+$(RB_ECO_RESULTS)/5_route.odb: $(RB_ECO_RESULTS)/5_4_readback_setup.odb $(TOP_STAMPS)/eco_check
 	rm -f $@ $(RB_ECO_REPORTS)/eco_check.rpt $(RB_ECO_RESULTS)/readback_after.spef
 	EXTRACT_ODB=$< EXTRACT_SPEF=$(RB_ECO_RESULTS)/readback_after.spef \
 	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_readback_extract
@@ -241,8 +265,8 @@ $(RB_ECO_RESULTS)/5_route.odb: $(RB_ECO_RESULTS)/5_4_readback_hold.odb $(TOP_STA
 	    grep -q '^complete$$' $(RB_ECO_REPORTS)/eco_check_$$corner.log || exit 1; \
 	    grep '^RESULT ' $(RB_ECO_REPORTS)/eco_check_$$corner.log >> $(RB_ECO_REPORTS)/eco_check.rpt; \
 	done
-	test -f $(RB_ECO_REPORTS)/5_hold_drc.rpt
-	router=$$(grep -c 'violation type' $(RB_ECO_REPORTS)/5_hold_drc.rpt || true); \
+	test -f $(RB_ECO_REPORTS)/5_setup_drc.rpt
+	router=$$(grep -c 'violation type' $(RB_ECO_REPORTS)/5_setup_drc.rpt || true); \
 	echo "RESULT route router_violations $$router" >> $(RB_ECO_REPORTS)/eco_check.rpt
 	cat $(RB_ECO_REPORTS)/eco.rpt $(RB_ECO_REPORTS)/eco_check.rpt
 	awk '$$1 != "RESULT" { bad = 1 } \
@@ -250,7 +274,7 @@ $(RB_ECO_RESULTS)/5_route.odb: $(RB_ECO_RESULTS)/5_4_readback_hold.odb $(TOP_STA
 	     $$3 ~ /violations$$/ && $$4 != 0 { bad = 1 } \
 	     END { exit bad }' $(RB_ECO_REPORTS)/eco_check.rpt
 	test $$(grep -c '^RESULT ' $(RB_ECO_REPORTS)/eco_check.rpt) -eq 13
-	cp $(RB_ECO_RESULTS)/5_4_readback_hold.sdc $(RB_ECO_RESULTS)/5_route.sdc
+	cp $(RB_ECO_RESULTS)/5_4_readback_setup.sdc $(RB_ECO_RESULTS)/5_route.sdc
 	cp $< $@
 
 # Final database, GDS, reports and picture, as for the released top

@@ -1,0 +1,271 @@
+# ============================================================================
+# eco_setup.tcl : setup and slew of the ECO on its extracted route
+# ============================================================================
+# Environment: ECO_SETUP_IN and ECO_SETUP_OUT (databases in RESULTS_DIR),
+# ECO_SETUP_SPEF (the extraction of the input), ECO_SETUP_TARGET (ps),
+# ECO_FLOW_SDC, ECO_ROUTE_END_ITER, ECO_REPORT. The router's misses go to
+# REPORTS_DIR/5_setup_drc.rpt. With ECO_SETUP_DRY=1 the session reports
+# what it would change and writes nothing.
+#
+# The placement stage repairs the new logic before it has wires, and its
+# timing reads the new nets without wire load: it reads the released
+# route's extraction again after the placement's estimate, and the new
+# nets, which the extraction does not name, are then timed with their pin
+# loads alone. Its weakest new cells (INVx1, BUFx2, AO221x1) thus came to
+# drive 15 to 27 fF of routed wire, and R20's route read -83.6 ps of setup
+# at SS into st_data, where the placement stage had read +330.8 ps. Here
+# every net has its routed extraction:
+#
+# - each new combinational cell on a path under the target takes the drive
+#   strength of its own function and threshold voltage that does most for
+#   those paths, as long as no other path of the design falls below the
+#   target or below where it stood, and hold stays where it stood;
+# - each net over its slew limit (one pass) whose driver is a released cell gives its
+#   loads to a buffer beside the driver, since released cells keep their
+#   size; a new driver is sized like the cells above.
+#
+# Resized and new cells are legalized with every other cell held, and only
+# the nets on their pins are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_SETUP_IN) [file rootname $::env(ECO_SETUP_IN)].sdc
+
+set block [ord::get_db_block]
+set report [open $::env(ECO_REPORT) a]
+proc note {text} {
+    puts $::report $text
+    flush $::report
+    utl::info FLW 970 $text
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SETUP_SPEF)
+}
+set target [expr {$::env(ECO_SETUP_TARGET) * 1e-12}]
+
+# The ECO's own cells: the patch (rb__), branch, hold and slew buffers
+# (rb_), and nothing of the release.
+proc is_new {inst} {
+    return [string match *rb_* [$inst getName]]
+}
+set new_count 0
+foreach inst [$block getInsts] {
+    if {[is_new $inst]} { incr new_count }
+}
+note "setup: $new_count cells of the ECO found by name"
+
+proc ps {value} { return [format %.1f [expr {$value * 1e12}]] }
+proc wns {} { return [sta::worst_slack_cmd max] }
+proc whs {} { return [sta::worst_slack_cmd min] }
+
+# Stronger cells of the same function and threshold voltage (the same name
+# but its drive), the four next by area; the platform's barred sizes (xp,
+# x1p) stay out.
+proc stronger {master} {
+    if {![regexp {^([A-Za-z0-9]+?)x[0-9]+f?(_ASAP7_75t_[A-Z]+)$} $master -> family suffix]} { return {} }
+    set area [get_property [lindex [get_lib_cells $master] 0] area]
+    set found [dict create]
+    foreach cell [get_lib_cells ${family}x*$suffix] {
+        set name [get_name $cell]
+        if {![regexp "^${family}x\[0-9\]+f?$suffix\$" $name]} continue
+        if {[string match *xp* $name] || [string match *x1p* $name]} continue
+        set cell_area [get_property $cell area]
+        if {$cell_area > $area} { dict set found $name $cell_area }
+    }
+    set sorted [lsort -real -stride 2 -index 1 $found]
+    return [lrange [dict keys $sorted] 0 3]
+}
+
+# Sum of the misses against the target over the given endpoint pins, in ps
+proc shortfall {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack]} continue
+        if {$slack < $::env(ECO_SETUP_TARGET)} {
+            set sum [expr {$sum + $::env(ECO_SETUP_TARGET) - $slack}]
+        }
+    }
+    return $sum
+}
+
+set resized [dict create]
+# With endpoint pins, the size that most lowers their shortfall; without,
+# the next size up. Either must keep the design's worst setup at or above
+# the lower of the target and where it stood, and its worst hold at or
+# above the lower of zero and where it stood.
+proc size_cell {inst pins} {
+    set sta_inst [sta::find_instance [$inst getName]]
+    set master [[$inst getMaster] getName]
+    set best $master
+    set best_miss [shortfall $pins]
+    set wns_before [wns]
+    set whs_before [whs]
+    foreach candidate [stronger $master] {
+        replace_cell $sta_inst $candidate
+        set miss [shortfall $pins]
+        set ok [expr {[wns] >= min($wns_before, $::target) && [whs] >= min($whs_before, 0.0)}]
+        if {$ok && [llength $pins] == 0} {
+            set best $candidate
+            break
+        }
+        if {$ok && $miss < $best_miss - 0.1} {
+            set best $candidate
+            set best_miss $miss
+        }
+    }
+    replace_cell $sta_inst $best
+    if {$best ne $master} {
+        if {![dict exists $::resized [$inst getName]]} {
+            dict set ::resized [$inst getName] $master
+        }
+        return 1
+    }
+    return 0
+}
+
+note "setup: before, worst setup [ps [wns]] ps, worst hold [ps [whs]] ps (this session's two corners)"
+for {set round 1} {$round <= 6} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_SETUP_TARGET)]
+    if {![llength $paths]} break
+    set endpoints {}
+    set cells {}
+    foreach path $paths {
+        lappend endpoints [get_property $path endpoint]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            if {![is_new $inst] || [[$inst getMaster] isSequential]} continue
+            if {$inst ni $cells} { lappend cells $inst }
+        }
+    }
+    set changed 0
+    foreach inst $cells {
+        incr changed [size_cell $inst $endpoints]
+    }
+    note "setup round $round: [llength $paths] endpoints under [ps $target] ps, [llength $cells] new cells on them, $changed resized; worst setup [ps [wns]] ps"
+    if {!$changed} break
+}
+
+# Slew, in one pass: a buffered net keeps its routed extraction in this
+# session, so its misses are judged by the corner checks after routing.
+set slew_count 0
+if {[sta::max_slew_violation_count] > 0} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    if {![llength $pins]} {
+        utl::error FLW 971 "[sta::max_slew_violation_count] slew misses, none read from the report."
+    }
+    set nets {}
+    foreach name $pins {
+        set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+        if {$net ni $nets} { lappend nets $net }
+    }
+    foreach net $nets {
+        set driver NULL
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads [sta::find_pin [$iterm getName]]
+            }
+        }
+        if {$driver eq "NULL" || ![llength $loads]} {
+            utl::error FLW 972 "Net [$net getName] over its slew limit has no driving cell or no load."
+        }
+        set inst [$driver getInst]
+        if {[is_new $inst]} {
+            set changed [size_cell $inst {}]
+            note "slew: net [$net getName] of new cell [$inst getName]: resized $changed"
+            continue
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name rb_slew_$slew_count -net_name rb_slew_net_$slew_count
+        note "slew: net [$net getName] of released cell [$inst getName] gives [llength $loads] loads to rb_slew_$slew_count"
+        incr slew_count
+    }
+}
+# New nets (slew buffers) have no wire load in this session until routed.
+note "setup: after, worst setup [ps [wns]] ps, worst hold [ps [whs]] ps, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses, [dict size $resized] cells resized, $slew_count slew buffers"
+dict for {name master} $resized {
+    note "resized $name $master -> [[[$block findInst $name] getMaster] getName]"
+}
+
+if {[info exists ::env(ECO_SETUP_DRY)] && $::env(ECO_SETUP_DRY)} {
+    close $report
+    exit 0
+}
+if {[dict size $resized] == 0 && $slew_count == 0} {
+    note "setup: nothing to change, the route passes on as it is"
+    file copy -force $::env(REPORTS_DIR)/5_hold_drc.rpt $::env(REPORTS_DIR)/5_setup_drc.rpt
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_SETUP_OUT)
+    orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_SETUP_OUT)].sdc
+    close $report
+    exit 0
+}
+
+# Legalize the changed cells with every other cell held, and route the nets
+# on their pins again.
+remove_fillers
+set moving {}
+dict for {name master} $resized { lappend moving $name }
+for {set i 0} {$i < $slew_count} {incr i} { lappend moving rb_slew_$i }
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moving} {
+        $inst setPlacementStatus FIRM
+    }
+}
+set grt_args {-congestion_iterations 5 -critical_nets_percentage 0}
+global_route -start_incremental {*}$grt_args
+detailed_placement
+check_placement -verbose
+set touched [dict create]
+foreach name $moving {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+note "setup: [dict size $touched] nets routed again"
+global_route -end_incremental {*}$grt_args
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_setup_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
+if {[info exists ::env(dbProcessNode)] && $::env(dbProcessNode) ne ""} {
+    lappend route_args -db_process_node $::env(dbProcessNode)
+}
+if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)] && $::env(VIA_IN_PIN_MIN_LAYER) ne ""} {
+    lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)] && $::env(VIA_IN_PIN_MAX_LAYER) ne ""} {
+    lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+detailed_route {*}$route_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_SETUP_OUT)
+orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_SETUP_OUT)].sdc
+close $report
