@@ -22,7 +22,9 @@
 #   target or below where it stood, and hold stays where it stood;
 # - each net over its slew limit (one pass) whose driver is a released cell gives its
 #   loads to a buffer beside the driver, since released cells keep their
-#   size; a new driver is sized like the cells above.
+#   size; a new driver is sized like the cells above;
+# - each released path still under the target, with no new cell to size,
+#   gets a buffer halfway along its longest wire.
 #
 # Resized and new cells are legalized with every other cell held, and only
 # the nets on their pins are routed again.
@@ -152,6 +154,57 @@ for {set round 1} {$round <= 6} {incr round} {
     if {!$changed} break
 }
 
+# Released paths under the target that have no new cell to size: the
+# path's longest wire, from a released driver to one load, gets a buffer
+# halfway along it. R20's case is the released enable of a clock gate,
+# u_in/u_gate_noise/u_icg/ENA, whose 120 um wire (67.7 ps at SS) lost
+# 8 ps of slack to the ECO's later spine clock tree, from which the port
+# budgets count. The new nets have no wire load in this session, so the
+# corner checks after routing judge the result.
+set wire_count 0
+set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_TARGET)]
+set buffered {}
+foreach path $paths {
+    set previous ""
+    set previous_arrival 0.0
+    set longest ""
+    set longest_delay 0.0
+    set new_on_path 0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [is_new [$iterm getInst]]} { set new_on_path 1 }
+        if {$previous ne "" && [get_property $pin direction] eq "input" && $iterm ne "NULL"
+            && [get_property $previous direction] eq "output"} {
+            set delay [expr {$arrival - $previous_arrival}]
+            if {$delay > $longest_delay} {
+                set longest [list $previous $pin]
+                set longest_delay $delay
+            }
+        }
+        set previous $pin
+        set previous_arrival $arrival
+    }
+    if {$new_on_path || $longest eq "" || $longest_delay < 20.0} continue
+    lassign $longest driver_pin load_pin
+    set driver [sta::sta_to_db_pin $driver_pin]
+    set load [sta::sta_to_db_pin $load_pin]
+    if {$driver eq "NULL" || [[$driver getInst] getMaster] eq "NULL" || [[[$driver getInst] getMaster] isSequential]} continue
+    set load_name [get_full_name $load_pin]
+    if {$load_name in $buffered} continue
+    lappend buffered $load_name
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [[$load getInst] getLocation] x1 y1
+    set x [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $load_pin] -location [list $x $y] \
+        -buffer_name rb_wire_$wire_count -net_name rb_wire_net_$wire_count
+    note "wire: [get_full_name $driver_pin] to $load_name, [format %.1f $longest_delay] ps of wire on a released path at [format %.1f [get_property $path slack]] ps, takes a buffer at ($x, $y) um"
+    incr wire_count
+}
+
 # Slew, in one pass: a buffered net keeps its routed extraction in this
 # session, so its misses are judged by the corner checks after routing.
 set slew_count 0
@@ -201,7 +254,7 @@ if {[sta::max_slew_violation_count] > 0} {
     }
 }
 # New nets (slew buffers) have no wire load in this session until routed.
-note "setup: after, worst setup [ps [wns]] ps, worst hold [ps [whs]] ps, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses, [dict size $resized] cells resized, $slew_count slew buffers"
+note "setup: after, worst setup [ps [wns]] ps, worst hold [ps [whs]] ps, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses, [dict size $resized] cells resized, $wire_count wire buffers, $slew_count slew buffers"
 dict for {name master} $resized {
     note "resized $name $master -> [[[$block findInst $name] getMaster] getName]"
 }
@@ -210,7 +263,7 @@ if {[info exists ::env(ECO_SETUP_DRY)] && $::env(ECO_SETUP_DRY)} {
     close $report
     exit 0
 }
-if {[dict size $resized] == 0 && $slew_count == 0} {
+if {[dict size $resized] == 0 && $slew_count == 0 && $wire_count == 0} {
     note "setup: nothing to change, the route passes on as it is"
     file copy -force $::env(REPORTS_DIR)/5_hold_drc.rpt $::env(REPORTS_DIR)/5_setup_drc.rpt
     orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_SETUP_OUT)
@@ -222,11 +275,22 @@ if {[dict size $resized] == 0 && $slew_count == 0} {
 # Legalize the changed cells with every other cell held, and route the nets
 # on their pins again.
 remove_fillers
+# insert_buffer appends a number to the name it is given, so the slew
+# buffers are found by their prefix. Earlier stages leave every cell FIRM.
 set moving {}
 dict for {name master} $resized { lappend moving $name }
-for {set i 0} {$i < $slew_count} {incr i} { lappend moving rb_slew_$i }
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moving} {
+    if {[string match rb_slew_* [$inst getName]] || [string match rb_wire_* [$inst getName]]} {
+        lappend moving [$inst getName]
+    }
+}
+if {[llength $moving] != [dict size $resized] + $slew_count + $wire_count} {
+    utl::error FLW 974 "[llength $moving] cells to legalize, [expr {[dict size $resized] + $slew_count + $wire_count}] expected."
+}
+foreach inst [$block getInsts] {
+    if {[$inst getName] in $moving} {
+        $inst setPlacementStatus PLACED
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
     }
 }
