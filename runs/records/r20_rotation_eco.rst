@@ -183,27 +183,188 @@ it had no miss in this route. That list is kept from R19's placement and is
 a weakness of the stage: a clock net on it is routed without its rule
 whether or not this placement needs it.
 
-Where the run stood at the end of the session
-=============================================
+First clean-up, stopped by the end of a session
+===============================================
 
 At 16:30 UTC the clean-up's first round (four nets freed, three clock
 nets without their rule) had gone from 74 misses after its first pass to 6
-after its second. Its session then stopped on a pin or net that it named
-(``clean_pins.txt`` grew from its two seeded entries by two clock nets
-that the router had left open, DRT-0206: ``clknet_0_clk_regs``, the root
-net of the register tree, and ``clknet_0_u_cfg/g_table[0].table_clk``),
-and at 16:50 UTC a second attempt of the round was routing at 112 misses
-after its first pass. Routing the register tree's root net again without
-its rule is a risk to insertion and skew that the next session must judge
-before accepting this clean-up; keeping the rule on the tree's root and
-trunk nets, or restoring their released wires, are the alternatives. The hold stage, the corner checks
-on the extraction, the final database and the GDS had not run, nor had the
-ECO's sign-off, the own checks on its data, the 1.1 package and the Liberty
-comparison. The routed database (``5_4_readback_routed.odb``) and every
-earlier stage stay in the build folder, keyed by content, so a later
-``make top-eco-readback`` starts from the clean-up. The 1.0 top's sign-off
-on the rebuilt data was not run in this session.
+after its second. Its session then stopped on two clock nets that the router
+had left open (DRT-0206): ``clknet_0_clk_regs``, the root net of the
+register tree, and ``clknet_0_u_cfg/g_table[0].table_clk``. A second attempt,
+which would have routed the root net again without its rule, was at 112
+misses when the session ended. That attempt was not kept.
 
-Not checked here: whether the ripped-up clock nets and the three nets that
-lose their rule move the tree's insertion and skew, which the hold stage
-and sign-off are to show.
+Clean-up again, with the rule kept on open nets
+===============================================
+
+``eco_clean.tcl`` was changed (commit ``425e0b2``) so that a net routed
+again only because an earlier attempt left it open keeps its non-default
+rule; only the nets named in a miss lose it. The two nets of the stop above
+were added to ``flow/readback/clean_pins.txt``. ``make top-eco-readback``
+resumed from the clean-up at 17:05 UTC, twelve threads, beside the 1.0
+top's sign-off (three jobs).
+
+=======  ===========  ===============================================  =======================
+Attempt  End (UTC)    Nets routed again                                Result
+=======  ===========  ===============================================  =======================
+1        about 18:00  7: the two with misses, without their rule;      0 misses after round
+                      the scan-enable net and four clock nets of the   8, then stopped:
+                      list, with their rule                            DRT-0206 on
+                                                                       ``clknet_3_2_0_u_rot/
+                                                                       scale_clk``
+2        18:51        8: the same and that net, with its rule          0 misses (430, 136,
+                                                                       70, ..., 13, 0)
+=======  ===========  ===============================================  =======================
+
+Two clock nets lost their rule in the end, both named in a miss of the
+route: ``clknet_2_3__leaf_u_in/llr_clk`` and
+``clknet_3_0_0_u_cfg/g_table[1].table_clk``. The register tree's root and
+the three other clock nets of the list were routed again with their rule.
+The log's note for a net of the list reads "pin net:NAME had no access
+point" although the net was left open; the wording of that note is wrong,
+the entry is right.
+
+Hold stage
+==========
+
+18:52 to 19:15 UTC. The cleaned route's extraction timed at the fast
+corner alone: worst hold -1.0 ps, 19 pins under the 3 ps target, 17 of
+them ``u_in/beat_llr`` inputs behind ``clknet_2_3__leaf_u_in/llr_clk``,
+which lost its rule. Each took an ``HB1xp67_ASAP7_75t_R`` (setup slack at
+SS 320 to 778 ps), and the split nets routed to 0 misses in four rounds.
+
+Corner checks: setup missed
+===========================
+
+The corner checks on the hold stage's extraction (each corner alone,
+19:16 to 19:18 UTC) failed:
+
+==========  ==========  =========  =====  ===========
+Corner      Setup (ps)  Hold (ps)  Slew   Capacitance
+==========  ==========  =========  =====  ===========
+SS          -83.6       +30.1      2      0
+FF          +174.2      +3.0       0      0
+TT          +126.6      +12.7      0      0
+==========  ==========  =========  =====  ===========
+
+Router misses: 0. Six ``st_data`` inputs missed setup at SS (-83.6,
+-58.3, -25.5, -25.2, -13.6, -5.3 ps). The worst path runs from
+``u_in/beat_llr[8]`` through its branch buffer, the new ``INVx1``
+``u_in/rb__2513_`` at y = 13 um, a wire of 16.4 fF up to a chain of four
+``BUFx2`` at y = 82 um (71 to 103 ps each), four gates there, and an
+``AO221x1`` whose 15.6 fF wire runs back down to y = 15 um: 1,357 ps of
+arrival against 1,273 ps required. The placement stage had read the same
+endpoints at +330.8 ps, with gate delays of 25 to 45 ps.
+
+Cause: the placement stage estimates the new nets' parasitics from the
+placement and then reads the released route's extraction again
+(``read_extraction`` after ``estimate_parasitics -placement`` in
+``eco_readback.tcl``); the new nets, which the extraction does not name,
+are then timed with their pin loads alone, so neither its report nor its
+repairs saw their wires. The same blind spot is the likely cause of R19's
+setup and slew misses. The two slew misses (340.3 and 326.1 ps against
+320 ps) are on released nets of the rotator, ``u_rot/stage[3718]`` and
+``u_rot/stage[3526]``, each a ``NOR2x1`` at y = 83 um driving 25 to 26 fF
+to a buffer at y = 160 to 178 um; they were routed again around the
+ECO's cells and came out longer.
+
+The placement stage was not changed, since that would lay the ECO out
+again from the start (about four hours). A stage on the routed database
+was added instead (``flow/readback/eco_setup.tcl``, commit ``d0f77ac``):
+on the hold stage's extraction, each new combinational cell on a path
+under 25 ps at SS takes the stronger size of its own function and
+threshold voltage that most lowers those paths' shortfall, while the
+design's worst setup and hold may not fall; each released net over its
+slew limit gives its loads to a ``BUFx4`` beside its driver; the changed
+cells are legalized with every other cell held and their nets routed
+again. A dry run on the hold stage's database resized 15 new cells
+(``INVx1`` to ``INVx5``, ``BUFx2`` to ``BUFx3`` and ``BUFx4``, three branch
+buffers to ``BUFx6f``, ``AO221x1``, ``AO32x1``, ``AO21x1`` and ``OR5x1`` to
+their x2 sizes) and read the worst setup at +10.9 ps in that session.
+
+Sign-off of the rebuilt release 1.0 top
+=======================================
+
+``signoff run signoff/ruyigi_ilv.toml --record -j 3`` on the rebuilt
+1.0 data, 17:06 to 19:21 UTC beside the ECO: SIGNOFF PASS, 31 checks
+(frozen, antenna and record not applicable), with R15's figures: setup
++4.49 ps, hold +2.98 ps, 338.33 mW; ``runs/signoff.csv`` unchanged.
+
+Setup stage, first final database
+=================================
+
+``make top-eco-readback`` from the setup stage, 19:39 to 20:16 UTC: 15 new
+cells resized, 2 slew buffers on the released nets ``u_rot/stage[3718]``
+and ``u_rot/stage[3526]`` (the report names them ``rb_slew_0`` and
+``rb_slew_1``; ``insert_buffer`` appends a number to the instance
+names), 45 nets routed again to 0 router misses. A first attempt stopped
+in legalization, because the earlier stages leave every cell FIRM; the
+stage now sets its own cells PLACED. Corner checks on the new extraction,
+each corner alone:
+
+==========  ==========  =========  =====  ===========
+Corner      Setup (ps)  Hold (ps)  Slew   Capacitance
+==========  ==========  =========  =====  ===========
+SS          +5.6        +30.1      0      0
+FF          +174.3      +3.0       0      0
+TT          +126.8      +12.7      0      0
+==========  ==========  =========  =====  ===========
+
+The worst setup path at SS is no longer new logic: ``dm_cfg`` through
+the beat decode into the enable of the clock gate ``u_in/u_gate_noise``,
+1.0's worst path. The flow's final report (``reports/final/timing.rpt``)
+reads the spine's flip-flops 7.2 ps later on average than 1.0's at SS
+(mean 455.3 against 448.1 ps; minimum 433.3 against 426.5), and skew
+across both levels 102.8 against 101.4 ps in that report's measure.
+
+Sign-off of the first final database
+====================================
+
+``signoff run signoff/ruyigi_ilv_readback.toml --record -j 11`` from
+20:16 UTC, on the database above (``build/release/signoff_ruyigi_ilv_readback.log``).
+Every check whose pending row said only "no final database yet" passed
+except its pending item ("nothing fails under the pending row"), apart
+from two:
+
+- ``slack``: setup in mode func at SS -3.8 ps, 1 of 9,247 endpoints,
+  ``dm_cfg`` to ``u_in/u_gate_noise/u_icg/ENA``. The same path was 1.0's
+  worst at +4.5 ps. The port budget counts from the mean clock arrival of
+  the registers, whose reference pin moved from 448.6 to 454.8 ps
+  (+6.2 ps), and the enable's wire grew from 22.0 to 23.2 fF; the capture
+  clock at the gate is 0.4 ps later.
+- ``routing``: 1,209 violations, 11 of 16 items: Metal_Spacing on M5
+  (875), M6 (243) and M7 (53), corner spacing (16), end-of-line spacing
+  (12), and Rect_Only (6) and Short (4) on M6 of
+  ``clock_part_repeater_3_net`` at the clock pins of ``u_part2`` and
+  ``u_part3``. They lie in the spine between x = 115 and 150 um,
+  y = 0 and 140 um, most between a released clock trunk net and a new
+  or rerouted net.
+
+The trunk nets carry the rule ``clock_trunk``: 120 nm wide on M5, 160 nm
+on M6 and M7. The technology's M5 spacing table asks 72 nm from a wire
+wider than 25 nm. At 136.5, 82.1 um the new net
+``rb_branch_net_229783`` runs on M5 24 nm from the 120 nm wire of the
+released ``delaynet_10_clk``, whose geometry is the same as in 1.0 (the
+DEF that sign-off writes differs only in the taper of two vias). The
+ECO's router reported 0 misses, and OpenROAD's ``check_drc`` on the
+database in a box of 25 x 35 um there gave 72 markers, 8 of them metal
+spacing, against 85 on 1.0's database in the same box, where sign-off
+finds none in 1.0 and 506 in the ECO. So the ECO's router, which reads
+the released wires from the database, did not keep the trunk's width in
+its spacing, and the violations are real in the drawn wires. Why was not
+found. ``clock_part_repeater_3_net`` at the top partitions' pins is the
+kind of trunk-rule miss that 1.0's own ECO mended by taking the rule off
+``clock_part_repeater_2_net``.
+
+The checks drc, levels, goals, faults and record had not ended when this
+run was stopped for the next database.
+
+Setup stage with the wire buffer
+================================
+
+The stage (commit ``4cf2fbf``) also gives a released path that stays under
+its target without a new cell to size a buffer halfway along its longest
+wire: ``u_in/u_gate_noise/_3_/Y`` to ``u_in/u_gate_noise/u_icg/ENA``,
+67.7 ps of wire at SS, buffered at (125.2, 66.4) um. A first attempt
+stopped in legalization because the buffer takes the name of the load's
+module; the stage now finds its buffers by pattern. Rerun from 21:00 UTC.

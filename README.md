@@ -56,21 +56,41 @@ record `runs/records/r20_rotation_eco.rst`):
   The read-back cones are copied into the released database as 1,257
   cells, and the 555 released nets that they read give their new loads to
   a buffer beside the driver.
-- The ECO's layout is not finished at the commit of this text (R20). The
-  build folder began empty, and release 1.0 was rebuilt from the checkout
-  first: the partition's views came out equal to the committed ones and its
-  sign-off passed with R14's figures, and the top's route check gave R15's
-  figures (setup +14.2 ps at SS, hold +1.1 ps at FF, no router violation).
-  The ECO then placed 1,814 cells (1,256 gates, `st_data[13]`, 555 branch
-  buffers, repair buffers), swept 34 gates and swapped the 68 rotation
-  selects; on the global route the new paths into `st_data` read +330.8 ps
-  of setup at SS and +41.3 ps of hold at FF, the rotation selects +51.7 ps
-  and +12.9 ps, with no slew or capacitance miss. The detailed route ended
-  at 6 misses after 8 rounds in 45 minutes (Rect Only on two released clock
-  nets' wide wires), and the clean-up, hold, corner-check, final and GDS
-  stages were still to run. The ECO's sign-off, the own checks on its data,
-  the 1.1 package and the reading of its Liberty models against flat timing
-  have not run; `signoff/pending` lists them.
+- The ECO is laid out to GDS (R20) but not signed off. The build folder
+  began empty, and release 1.0 was rebuilt from the checkout first: the
+  partition's views came out equal to the committed ones, the partition's
+  sign-off passed with R14's figures, and the rebuilt top's sign-off gave
+  SIGNOFF PASS with 31 checks and R15's figures. The ECO placed 1,814
+  cells (1,256 gates, `st_data[13]`, 555 branch buffers, repair buffers),
+  swept 34 gates and swapped the 68 rotation selects; its route ended at 6
+  router misses, which the clean-up stage routed away (two released clock
+  nets lose their wide-wire rule; the register tree's root, rerouted because
+  the router had left it open, keeps its rule); the hold stage put 19 delay
+  cells at fast-corner hold misses.
+- The corner checks on that route failed at SS: setup -83.6 ps into
+  `st_data` and 2 slew misses. The placement stage times the new nets
+  without their wires (it reads the released extraction again over the
+  placement's estimate), so its report (+330.8 ps) and its repairs missed
+  the new logic's weak cells driving long wires. A stage on the extracted
+  route (`flow/readback/eco_setup.tcl`) now sizes new cells on paths under
+  25 ps, buffers the two released nets over their slew limit and the long
+  wire into the released clock gate enable `u_in/u_gate_noise/u_icg/ENA`.
+- Sign-off of the ECO before that last buffer (`signoff run
+  signoff/ruyigi_ilv_readback.toml`, R20): setup -3.8 ps at SS on
+  `dm_cfg` to `u_in/u_gate_noise/u_icg/ENA` (1 endpoint; the ECO's spine
+  clock tree runs 7 ps later on average, and the port budgets count from
+  the mean arrival), and 1,209 routing violations (Metal_Spacing, corner
+  and end-of-line spacing on M5 to M7, and a short of
+  `clock_part_repeater_3_net` at `u_part2`'s clock pin), most of them
+  between new or rerouted nets and the wide M5 to M7 wires of the released
+  clock trunk: the router laid narrow wires 24 nm from 120 nm trunk wires,
+  where the technology asks 72 nm. The router's own report and OpenROAD's
+  `check_drc` on the database count none of them; why the router did not
+  see the trunk's width was not found. Every other check that finished
+  passed. The result of the run with the last buffer is in the run record
+  and `signoff/pending`.
+- The ECO's own checks, the 1.1 package and the reading of its Liberty
+  models against flat timing have not run.
 - R19, the read-back ECO alone without the branch buffers, routed clean
   after a clean-up stage but failed its corner checks (setup -55.7 ps at SS
   on new paths into `st_data`, 182 slew misses at SS on table-register
@@ -128,7 +148,7 @@ says so.
 | Slew, capacitance, fanout | Liberty limits | clean at both levels | R15 sign-off | met |
 | Scan enable at SS | within a 10 ns shift cycle | worst arrival 1,063.1 ps from the port, slew 222.8 ps | R15, flow report `scan_enable.rpt` | met |
 | Function, coverage, mutants | sign-off bars | 100% lines and branches; mutants pass at both levels (partition 96.7% with one equivalent survivor); 1.1: 12 runs pass, 100% lines and branches, mutants 30/30 and 20/20 | R15 sign-off; 1.1 `--only design,bench,coverage,mutants` | met |
-| ECO size (1.1) | set before the run in the ECO configuration: at most 2,100 cells added, 40 removed, 0 resized, 2,900 nets rerouted | dry run of the placement script on the top's global route (R20): 1,812 added, 34 removed, 0 resized, 2,603 nets to route; the layout's own count is in R20's record | R20 | open |
+| ECO size (1.1) | set before the run in the ECO configuration: at most 2,100 cells added, 40 removed, 0 resized, 2,900 nets rerouted | R20's first sign-off: 1,835 added, 34 removed, 0 resized, 3,735 nets rerouted | R20 sign-off `goals` | open (nets rerouted) |
 | Cells | about 115,000 | 115,474 logic cells across both levels in sign-off; placed 29,463 top and 4 x 29,551 | R15 | reported |
 
 Figures through the SRAMs rest on their typical-only timing views and are
@@ -195,25 +215,34 @@ known besides.
   changed placement may meet others, each costing an attempt.
 - The ECO's router ends its rounds at 8 (`RB_ROUTE_END_ITER`): the misses
   left then are routed again by the clean-up stage, which takes the
-  non-default rule off the nets it routes (seven clock nets of the released
-  tree in R19). The hold stage after it mends fast-corner hold misses with
-  delay cells, but the tree's insertion and skew on those nets are judged
-  only by sign-off.
-
-- The two thinnest paths of 1.0 stay as they are, since the RTL is frozen and
-  the ECO's cells are kept off both. The new cells drive only `st_data` and
-  the new branches of register outputs, and load only register outputs, while the top's path starts at a port and
-  the partition's lies inside the partition. The top's worst setup path at SS (+4.5 ps) runs from the `dm_cfg`
-  port through the beat decode and a 117 ps hold buffer into the enable of
-  the clock gate `u_in/u_gate_noise`, whose enable sees 235 ps of slew from
-  a NAND2x2 driving 22 fF. Sampling `dm_noise` every cycle into a free
-  register and gating its copy with the registered start of frame a cycle
-  later would take the port off the gate's enable. The partition's worst
-  path (+2.07 ps) is `u_in/in_phase` broadcast through fanouts of 45, 26, 61
-  and 61 into `u_cls/cls_scale`, launched 45 ps late behind four delay
-  buffers at the root of the register tree. One copy of the register for
-  each group of scalers, clocked from a leaf ahead of the delay buffers,
-  would remove both causes.
+  non-default rule off the nets named in a miss (two clock nets of the
+  released tree in R20, seven in R19) and reroutes the nets of its list
+  with their rule. The hold stage after it mends fast-corner hold misses
+  with delay cells, but the tree's insertion and skew on those nets are
+  judged only by sign-off. In R20 the rerouted clock nets left the spine's
+  register tree about 7 ps later on average at SS.
+- The two thinnest paths of 1.0 are not mended at their cause, since the
+  RTL is frozen. The top's worst setup path at SS (+4.5 ps in 1.0) runs
+  from the `dm_cfg` port through the beat decode and a 117 ps hold buffer
+  into the enable of the clock gate `u_in/u_gate_noise`, whose enable sees
+  235 ps of slew from a NAND2x2 driving 22 fF over 120 um. The 1.1 ECO,
+  whose spine clock tree runs later, gives that wire a buffer halfway.
+  Sampling `dm_noise` every cycle into a free register and gating its copy
+  with the registered start of frame a cycle later would take the port off
+  the gate's enable. The partition's worst path (+2.07 ps) is
+  `u_in/in_phase` broadcast through fanouts of 45, 26, 61 and 61 into
+  `u_cls/cls_scale`, launched 45 ps late behind four delay buffers at the
+  root of the register tree. One copy of the register for each group of
+  scalers, clocked from a leaf ahead of the delay buffers, would remove
+  both causes.
+- The ECO's placement stage times its new nets without their wires (it
+  reads the released extraction again over the placement's estimate), so
+  its repairs do not see the wire load of the new logic; the setup stage on
+  the extracted route makes up for it afterwards. Mending the placement
+  stage would lay the ECO out again from the start.
+- The ECO's router lays new wires too close to the released clock trunk's
+  wide wires (24 nm from 120 nm wires on M5, against 72 nm), and neither its
+  report nor OpenROAD's `check_drc` on the database shows it; sign-off does.
 - The block's Liberty models carry no on-chip-variation derate. Read in a
   wrapper at the partition level, they gave up to 45 ps more slack at the
   inputs than flat timing with the 5% derates (16 groups and checks, 13
@@ -229,7 +258,7 @@ known besides.
   by hand were each caught but one, which is equivalent (a read branch
   ahead of the reset, unreachable because the input stage is reset).
 
-- Margins are thin: top setup +4.49 ps at SS (worst path `dm_cfg` to the
+- Margins of 1.0 are thin: top setup +4.49 ps at SS (worst path `dm_cfg` to the
   clock gate of `u_in/u_gate_noise`, which carries a hold buffer of 117 ps
   at the input), top hold +2.98 ps at FF, partition setup +2.07 ps at SS,
   skew across both levels 95.2 ps at SS against 100 ps. The top's global
