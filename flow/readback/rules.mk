@@ -392,6 +392,23 @@ readback-judge:
 	grep -A12 'Final congestion report' $(JUDGE_DIR)/judge.log
 	python3 flow/readback/congestion_bins.py $(JUDGE_DIR)/congestion.rpt $(JUDGE_BOX)
 
+# make readback-trial-trunk routes again, inside a copy of the ECO's final
+# database in build/readback/trial/trunk, the clock trunk nets that reach
+# into RB_TRUNK_BOX (trial_trunk.tcl), at six threads. Not part of the
+# release run.
+RB_TRUNK_BOX := 105 0 165 200
+RB_TRUNK_DIR  = $(abspath $(RB_BUILD)/trial/trunk)
+.PHONY: readback-trial-trunk
+readback-trial-trunk:
+	mkdir -p $(RB_TRUNK_DIR)
+	cp $(RB_SIGNOFF)/final.odb $(RB_TRUNK_DIR)/first_final.odb
+	cp $(RB_ECO_RESULTS)/6_final.sdc $(RB_TRUNK_DIR)/first_final.sdc
+	TRIAL_IN=first_final.odb TRIAL_OUT=trunk_routed.odb TRIAL_BOX='$(RB_TRUNK_BOX)' \
+	    ECO_ROUTE_END_ITER=$(RB_ROUTE_END_ITER) \
+	    $(RB_ECO_ORFS) NUM_CORES=6 RESULTS_DIR=$(RB_TRUNK_DIR) LOG_DIR=$(RB_TRUNK_DIR) REPORTS_DIR=$(RB_TRUNK_DIR) \
+	    run RUN_SCRIPT=$(ROOT)/flow/readback/trial_trunk.tcl RUN_LOG_NAME_STEM=trial_trunk
+	test -s $(RB_TRUNK_DIR)/trunk_routed.odb
+
 # ----------------------------------------------------------------------------
 # Hand-off package of release 1.1
 # ----------------------------------------------------------------------------
