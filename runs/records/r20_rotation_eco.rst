@@ -368,3 +368,27 @@ wire: ``u_in/u_gate_noise/_3_/Y`` to ``u_in/u_gate_noise/u_icg/ENA``,
 67.7 ps of wire at SS, buffered at (125.2, 66.4) um. A first attempt
 stopped in legalization because the buffer takes the name of the load's
 module; the stage now finds its buffers by pattern. Rerun from 21:00 UTC.
+The stage buffered that wire, resized the same 15 cells and added the same
+2 slew buffers; 47 nets were routed again, to 0 router misses after six
+rounds (571, 16, 15, 6, 6, 0). Corner checks, each corner alone:
+
+==========  ==========  =========  =====  ===========
+Corner      Setup (ps)  Hold (ps)  Slew   Capacitance
+==========  ==========  =========  =====  ===========
+SS          +26.6       +30.1      0      0
+FF          +174.3      +3.0       0      0
+TT          +126.8      +12.7      0      0
+==========  ==========  =========  =====  ===========
+
+Final database and GDS at 21:36 UTC (``make top-eco-readback``); the flow's
+final report reads setup +26.6 ps at SS and hold +0.8 ps at FF (its
+multi-corner session), 31,265 cells at the top. Picture:
+``runs/pictures/ruyigi_ilv_readback_route.png``. The sign-off of this
+database started at 21:37 UTC (nine jobs).
+
+CI
+==
+
+``.ci/run`` in a fresh clone (``/var/cache/ruyigi-ci``) with an empty
+HOME at commit ``4cf2fbf``: 11 steps passed, exit 0 in 2,228 s, beside the
+ECO's routing.
