@@ -226,7 +226,7 @@ figure that the stage does not give.
      - records/r19_eco_route_cleanup.rst
    * - R20
      - ilv_part, ruyigi_ilv 1.0 rebuilt; release 1.1 ECO
-     - rebuild from an empty build folder at 1f10050 (partition and top run side by side, six threads each): partition to views in 84 minutes, views equal to the committed ones byte for byte, sign-off SIGNOFF PASS with R14's figures; top route, then its own full reroute of the signal nets; 1.1 ECO (read-back with buffered branches and the rotation order) queued behind the top's final database
+     - rebuild from an empty build folder at 1f10050 (partition and top run side by side, six threads each): partition to views in 84 minutes, views equal to the committed ones byte for byte, sign-off SIGNOFF PASS with R14's figures; rebuilt 1.0 top SIGNOFF PASS with R15's figures; 1.1 ECO (read-back with buffered branches and the rotation order) placed, routed, cleaned, hold and setup stages, GDS; its first sign-off FAIL on setup (-3.8 ps) and routing (1,209 violations against the clock trunk's wide wires) and nets rerouted (3,735 of 2,900)
      - +2.07 (partition sign-off)
      - \-
      - +8.64 (partition sign-off)
