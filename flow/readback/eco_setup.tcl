@@ -48,6 +48,13 @@ foreach corner {slow fast} {
 }
 set target [expr {$::env(ECO_SETUP_TARGET) * 1e-12}]
 
+# The incremental global route starts ahead of every edit, so that it
+# knows each new net: a buffer's net made before it started, under a
+# module's name, was left without guides or wires in R20.
+remove_fillers
+set grt_args {-congestion_iterations 5 -critical_nets_percentage 0}
+global_route -start_incremental {*}$grt_args
+
 # The ECO's own cells: the patch (rb__), branch, hold and slew buffers
 # (rb_), and nothing of the release.
 proc is_new {inst} {
@@ -266,6 +273,7 @@ if {[info exists ::env(ECO_SETUP_DRY)] && $::env(ECO_SETUP_DRY)} {
 if {[dict size $resized] == 0 && $slew_count == 0 && $wire_count == 0} {
     note "setup: nothing to change, the route passes on as it is"
     file copy -force $::env(REPORTS_DIR)/5_hold_drc.rpt $::env(REPORTS_DIR)/5_setup_drc.rpt
+    filler_placement $::env(FILL_CELLS)
     orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_SETUP_OUT)
     orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_SETUP_OUT)].sdc
     close $report
@@ -274,13 +282,13 @@ if {[dict size $resized] == 0 && $slew_count == 0 && $wire_count == 0} {
 
 # Legalize the changed cells with every other cell held, and route the nets
 # on their pins again.
-remove_fillers
 # insert_buffer appends a number to the name it is given, so the slew
-# buffers are found by their prefix. Earlier stages leave every cell FIRM.
+# buffers are found by their prefix, under the load's module or not.
+# Earlier stages leave every cell FIRM.
 set moving {}
 dict for {name master} $resized { lappend moving $name }
 foreach inst [$block getInsts] {
-    if {[string match rb_slew_* [$inst getName]] || [string match rb_wire_* [$inst getName]]} {
+    if {[string match *rb_slew_* [$inst getName]] || [string match *rb_wire_* [$inst getName]]} {
         lappend moving [$inst getName]
     }
 }
@@ -294,8 +302,6 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
-set grt_args {-congestion_iterations 5 -critical_nets_percentage 0}
-global_route -start_incremental {*}$grt_args
 detailed_placement
 check_placement -verbose
 set touched [dict create]
@@ -326,6 +332,17 @@ if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)] && $::env(VIA_IN_PIN_MAX_LAYER) ne
     lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
 detailed_route {*}$route_args
+
+# Every signal net with two pins or more must have wires: the router does
+# not count a net it never routed as a miss.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} {
+    utl::error FLW 975 "[llength $unrouted] nets have no wires after routing: [lrange $unrouted 0 9]"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
