@@ -392,3 +392,21 @@ CI
 ``.ci/run`` in a fresh clone (``/var/cache/ruyigi-ci``) with an empty
 HOME at commit ``4cf2fbf``: 11 steps passed, exit 0 in 2,228 s, beside the
 ECO's routing.
+
+Sign-off of the second final database
+=====================================
+
+``signoff run signoff/ruyigi_ilv_readback.toml --record -j 9`` from 21:37
+UTC on the database with the wire buffer. Setup now passes at every mode
+and corner (``slack``: every item but its stale pending row). The check
+``parasitics`` failed at SS, TT and FF: one net,
+``u_in/u_gate_noise/rb_wire_net_010337``, the output of the new wire
+buffer, had no parasitics. The database holds it without wires or guides;
+a scan of the database for signal nets with two pins or more and no wire
+found that net and no other. The setup stage had made the buffer before
+it started the incremental global route, and the buffer's net took the
+name of the load's module; the slew buffers' nets, made the same way under
+top-level names, were routed. So the timing of that path in this run
+counts no wire on the buffer's output. The stage (commit after ``bd882be``)
+now starts the incremental route before any edit and fails when a signal
+net is left without wires; it was run again from 21:54 UTC.
