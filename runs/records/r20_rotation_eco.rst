@@ -407,6 +407,21 @@ found that net and no other. The setup stage had made the buffer before
 it started the incremental global route, and the buffer's net took the
 name of the load's module; the slew buffers' nets, made the same way under
 top-level names, were routed. So the timing of that path in this run
-counts no wire on the buffer's output. The stage (commit after ``bd882be``)
+counts no wire on the buffer's output. The stage (commit ``b54428e``)
 now starts the incremental route before any edit and fails when a signal
 net is left without wires; it was run again from 21:54 UTC.
+
+Trial: the trunk routed again inside the ECO's route
+====================================================
+
+``make readback-trial-trunk`` (commit ``7d5302f``; script
+``flow/readback/trial_trunk.tcl``) on a copy of the first final
+database, six threads, from 21:25 UTC: the 138 trunk nets (nets with the
+rule ``clock_trunk``) with pins in x 105 to 165 um lose their wires and are
+routed again with their rule, and the router mends what then conflicts.
+After its first pass the router counted 4,596 misses, where the ECO's own
+route of the same database had counted none: routed by the router itself,
+the trunk's wide wires meet the narrow wires laid beside them. The trial
+was stopped at 21:51 UTC in its first search-and-repair round to free the
+cores for the setup stage; whether the router can clear them, and what it
+does to the tree's insertion, is not known.
