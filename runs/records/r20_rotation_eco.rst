@@ -416,7 +416,7 @@ Trial: the trunk routed again inside the ECO's route
 
 ``make readback-trial-trunk`` (commit ``7d5302f``; script
 ``flow/readback/trial_trunk.tcl``) on a copy of the first final
-database, six threads, from about 21:29 UTC: the 138 trunk nets (nets with the
+database, six threads, from 21:28 UTC: the 138 trunk nets (nets with the
 rule ``clock_trunk``) with pins in x 105 to 165 um lose their wires and are
 routed again with their rule, and the router mends what then conflicts.
 After its first pass the router counted 4,596 misses, where the ECO's own
