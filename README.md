@@ -76,19 +76,29 @@ record `runs/records/r20_rotation_eco.rst`):
   25 ps, buffers the two released nets over their slew limit and the long
   wire into the released clock gate enable `u_in/u_gate_noise/u_icg/ENA`.
 - Sign-off of the ECO before that last buffer (`signoff run
-  signoff/ruyigi_ilv_readback.toml`, R20): setup -3.8 ps at SS on
+  signoff/ruyigi_ilv_readback.toml`, R20,
+  `runs/records/r20_signoff_first_final.txt`): setup -3.8 ps at SS on
   `dm_cfg` to `u_in/u_gate_noise/u_icg/ENA` (1 endpoint; the ECO's spine
   clock tree runs 7 ps later on average, and the port budgets count from
-  the mean arrival), and 1,209 routing violations (Metal_Spacing, corner
-  and end-of-line spacing on M5 to M7, and a short of
-  `clock_part_repeater_3_net` at `u_part2`'s clock pin), most of them
-  between new or rerouted nets and the wide M5 to M7 wires of the released
-  clock trunk: the router laid narrow wires 24 nm from 120 nm trunk wires,
-  where the technology asks 72 nm. The router's own report and OpenROAD's
-  `check_drc` on the database count none of them; why the router did not
-  see the trunk's width was not found. Every other check that finished
-  passed. The result of the run with the last buffer is in the run record
-  and `signoff/pending`.
+  the mean arrival), 3,735 nets rerouted against the ECO's goal of 2,900,
+  and 1,209 routing violations (Metal_Spacing, corner and end-of-line
+  spacing on M5 to M7, and a short of `clock_part_repeater_3_net` at
+  `u_part2`'s clock pin), most of them between new or rerouted nets and the
+  wide M5 to M7 wires of the released clock trunk: the router laid narrow
+  wires 24 nm from 120 nm trunk wires, where the technology asks 72 nm. The
+  router's own report and OpenROAD's `check_drc` on the database count none
+  of them; why the router did not see the trunk's width was not found. A
+  trial that routes the trunk nets again inside the ECO's route counted
+  4,596 misses after its first pass and was stopped unfinished. Every other
+  check passed, drc (the deck on 219 of 1,092 windows) and lvs among them.
+- Sign-off with the wire buffer (`runs/records/r20_signoff_second_final.txt`,
+  stopped in drc): setup passed at every mode and corner, the routing
+  violations stayed at 1,209, and the buffer's output net was unrouted
+  (parasitics, lvs and routing each name it): the setup stage had made the
+  net before its incremental global route started. The stage now starts
+  that route before its edits and fails on any net left without wires; its
+  third run routed to 0 router misses, and the result of its sign-off is
+  in the run record and `signoff/pending`.
 - The ECO's own checks, the 1.1 package and the reading of its Liberty
   models against flat timing have not run.
 - R19, the read-back ECO alone without the branch buffers, routed clean
