@@ -425,3 +425,56 @@ the trunk's wide wires meet the narrow wires laid beside them. The trial
 was stopped at 21:51 UTC in its first search-and-repair round to free the
 cores for the setup stage; whether the router can clear them, and what it
 does to the tree's insertion, is not known.
+
+Setup stage, third run: stopped at the corner checks
+====================================================
+
+From 21:54 UTC with the incremental global route started before the
+edits: the same 15 cells resized, the same wire buffer and 2 slew
+buffers; the router began at 1,364 misses (571 in the second run, whose
+global route knew fewer nets as changed) and ended at 0 after six rounds
+(1,364, 111, 56, 10, 4, 4, 0), at 22:35 UTC; no net was left without
+wires. The corner checks failed at SS:
+
+==========  ==========  =========  =====  ===========
+Corner      Setup (ps)  Hold (ps)  Slew   Capacitance
+==========  ==========  =========  =====  ===========
+SS          -9.6        +30.0      0      0
+FF          +174.3      +3.0       0      0
+TT          +126.4      +12.6      0      0
+==========  ==========  =========  =====  ===========
+
+The worst path is the clock gate enable again. With its output net now
+routed, the midpoint buffer slows the wire it was meant to speed: from the
+``NAND2x2``'s output to the enable the path takes 77.0 ps to the
+buffer's output (60 um of wire driven by the ``NAND2x2``, then a
+``BUFx4`` with that slow input) and 12.2 ps after it, 89.2 ps against
+67.7 ps without the buffer. The second run's +26.6 ps counted the
+buffer's output net without wires. A buffer beside the driver, which
+drives the whole wire, is the next thing to judge; it was not run. No
+final database was made from this run: ``build/readback/signoff`` still
+holds the second final database (with its unrouted net), and
+``build/readback/eco/results/5_4_readback_setup.odb`` the third run's
+route.
+
+A ``make top-eco-readback`` started by the session's driver script at the
+same time reran the corner checks' extraction and was stopped by hand.
+
+State at the end of the session
+===============================
+
+Release 1.1's ECO is not signed off. At this commit its flow stops at the
+corner checks. Open, in the order they need work:
+
+1. Routing: 1,209 violations against the released clock trunk's wide
+   wires (and a short at ``u_part2``'s clock pin), unseen by the ECO's
+   router. The trunk trial is unfinished.
+2. Setup at the clock gate enable ``u_in/u_gate_noise/u_icg/ENA``: 1.0's
+   worst path loses about 8 ps to the ECO's later spine tree; the midpoint
+   buffer made it worse.
+3. Nets rerouted: 3,735 in the first sign-off against the goal of 2,900
+   set before the run.
+4. The placement stage's timing of new nets without wires (mended after
+   the route by the setup stage).
+5. The own checks, the 1.1 package and the Liberty comparison on the ECO's
+   data.
