@@ -91,16 +91,24 @@ record `runs/records/r20_rotation_eco.rst`):
   trial that routes the trunk nets again inside the ECO's route counted
   4,596 misses after its first pass and was stopped unfinished. Every other
   check passed, drc (the deck on 219 of 1,092 windows) and lvs among them.
-- Sign-off with the wire buffer (`runs/records/r20_signoff_second_final.txt`,
-  stopped in drc): setup passed at every mode and corner, the routing
-  violations stayed at 1,209, and the buffer's output net was unrouted
-  (parasitics, lvs and routing each name it): the setup stage had made the
-  net before its incremental global route started. The stage now starts
-  that route before its edits and fails on any net left without wires; its
-  third run routed to 0 router misses, and the result of its sign-off is
-  in the run record and `signoff/pending`.
+- Sign-off with a buffer halfway along that enable's wire
+  (`runs/records/r20_signoff_second_final.txt`, stopped in drc): setup
+  passed at every mode and corner, the routing violations stayed at 1,209,
+  and the buffer's output net was unrouted (parasitics, lvs and routing
+  each name it), because the setup stage made the net before its
+  incremental global route started. The stage now starts that route before
+  its edits and fails on any net left without wires. Its third run routed
+  to 0 router misses, but with the buffer's output net routed the corner
+  checks read -9.6 ps of setup at SS on that enable: the `NAND2x2` now
+  drives 60 um of wire into the buffer's input, 89.2 ps from its output to
+  the enable against 67.7 ps without the buffer. The flow therefore stops
+  at the corner checks at this commit, and no final database of it exists;
+  `build/readback/signoff` of the run's build folder holds the second.
 - The ECO's own checks, the 1.1 package and the reading of its Liberty
-  models against flat timing have not run.
+  models against flat timing have not run. What is open, in order:
+  routing against the clock trunk, setup at the clock gate enable, nets
+  rerouted over the goal, then these (`runs/records/r20_rotation_eco.rst`,
+  last section).
 - R19, the read-back ECO alone without the branch buffers, routed clean
   after a clean-up stage but failed its corner checks (setup -55.7 ps at SS
   on new paths into `st_data`, 182 slew misses at SS on table-register
@@ -235,8 +243,9 @@ known besides.
   RTL is frozen. The top's worst setup path at SS (+4.5 ps in 1.0) runs
   from the `dm_cfg` port through the beat decode and a 117 ps hold buffer
   into the enable of the clock gate `u_in/u_gate_noise`, whose enable sees
-  235 ps of slew from a NAND2x2 driving 22 fF over 120 um. The 1.1 ECO,
-  whose spine clock tree runs later, gives that wire a buffer halfway.
+  235 ps of slew from a NAND2x2 driving 22 fF over 120 um. The 1.1 ECO's
+  spine clock tree runs about 7 ps later, which takes about 8 ps from this
+  path; a buffer halfway along the wire made it slower (R20).
   Sampling `dm_noise` every cycle into a free register and gating its copy
   with the registered start of frame a cycle later would take the port off
   the gate's enable. The partition's worst path (+2.07 ps) is
