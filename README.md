@@ -128,15 +128,16 @@ the README's wording. Its design, constraints and flow are those of commit
 `dcd65ef`, at which the release run R15 (`make signoff`) gave SIGNOFF PASS
 at `ilv_part` (28 checks) and at `ruyigi_ilv` (31 checks), both recorded in
 `runs/signoff.csv`, with every own check passing (`runs/records/r15_release.rst`).
-`signoff run --release` on the same data passed at both levels. In this
-session the build folder began empty and release 1.0 was rebuilt from the
-checkout (R16): the partition's views came out equal to the committed ones
+`signoff run --release` on the same data passed at both levels. With the
+build folder empty, release 1.0 was rebuilt from the checkout (R16): the partition's views came out equal to the committed ones
 byte for byte, its sign-off gave SIGNOFF PASS with R14's figures, the
 top's route check gave R15's figures (setup +14.2 ps at SS, hold +1.1 ps at
 FF in the flow's timing, no router violation), and the top's sign-off on
 the rebuilt data gave SIGNOFF PASS with 31 checks and R15's figures (R17).
 The release run R18 signed off both levels again on the same data, the top's
-run after the partition's, with the same figures.
+run after the partition's, with the same figures. R20 rebuilt it again from an
+empty build folder: the partition's views equal to the committed ones, and
+both levels SIGNOFF PASS with R14's and R15's figures.
 
 ## Targets and results
 
