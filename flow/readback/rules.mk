@@ -230,9 +230,10 @@ $(RB_ECO_RESULTS)/5_4_readback_hold.odb: $(RB_ECO_RESULTS)/5_4_readback_clean.od
 
 # Setup and slew on the extracted route (eco_setup.tcl): new cells on paths
 # under RB_SETUP_TARGET at SS take a stronger size of their own function,
-# and released nets over their slew limit give their loads to a buffer
-# beside the driver; the nets on the changed cells' pins are routed again.
-# The router's misses left are in 5_setup_drc.rpt.
+# a released path still under it gets a buffer halfway along its longest
+# wire, and released nets over their slew limit give their loads to a
+# buffer beside the driver; the nets on the changed cells' pins are routed
+# again. The router's misses left are in 5_setup_drc.rpt.
 RB_SETUP_TARGET := 25
 
 $(RB_STAMPS)/setup: FORCE
