@@ -478,3 +478,7 @@ corner checks. Open, in the order they need work:
    the route by the setup stage).
 5. The own checks, the 1.1 package and the Liberty comparison on the ECO's
    data.
+
+CI again at ``873a898`` (the setup stage's last form and the pending
+rows), fresh clone, empty HOME, machine otherwise idle: 11 steps passed,
+exit 0 in 1,030 s.

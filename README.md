@@ -114,10 +114,10 @@ record `runs/records/r20_rotation_eco.rst`):
   on new paths into `st_data`, 182 slew misses at SS on table-register
   outputs, hold -7.9 ps at FF where the clean-up had taken the wide-wire
   rule off a clock net); `runs/records/r19_eco_route_cleanup.rst`.
-- CI (`.ci/run`) passed in a fresh clone with an empty HOME in 37 min at
-  commit `4cf2fbf` (11 steps, among them the ECO configuration's lock,
+- CI (`.ci/run`) passed in a fresh clone with an empty HOME in 17 min at
+  commit `873a898` (11 steps, among them the ECO configuration's lock,
   design, bench, mutants, coverage and early checks on the patched copy
-  with both changes), on a machine that was also routing the ECO.
+  with both changes); later commits change only documents and comments.
 - No ECO script or patch was retired by the rotation change: it is laid out
   in the same ECO as the read-back, whose scripts all run.
 
