@@ -3,7 +3,10 @@
 # ============================================================================
 # Environment: ECO_SETUP_IN and ECO_SETUP_OUT (databases in RESULTS_DIR),
 # ECO_SETUP_SPEF (the extraction of the input), ECO_SETUP_TARGET (ps),
-# ECO_FLOW_SDC, ECO_ROUTE_END_ITER, ECO_REPORT. The router's misses go to
+# ECO_FLOW_SDC, ECO_ROUTE_END_ITER, ECO_REPORT, ECO_RESTORE_TCL (released
+# wires of nets to restore, from restore_wires.py), ECO_HOLD_TRUNKS (the
+# procedures of hold_trunks.tcl), ECO_FREE_PINS (pins whose nets lose their
+# wires first; the router's DRT-1231 adds to it). The router's misses go to
 # REPORTS_DIR/5_setup_drc.rpt. With ECO_SETUP_DRY=1 the session reports
 # what it would change and writes nothing.
 #
@@ -24,13 +27,21 @@
 #   loads to a buffer beside the driver, since released cells keep their
 #   size; a new driver is sized like the cells above;
 # - each released path still under the target, with no new cell to size,
-#   gets a buffer halfway along its longest wire.
+#   gets a strong buffer beside the driver of its longest wire, which then
+#   drives that wire in the driver's place.
 #
 # Resized and new cells are legalized with every other cell held, and only
 # the nets on their pins are routed again.
+#
+# The router runs with the released clock trunk held at its true width
+# (hold_trunks.tcl): the earlier stages' router sessions read it at the
+# default width and left new wires too close to it, which this session's
+# router, seeing them as misses, routes again. Nets whose pin stubs an
+# earlier session widened get their released wires back first.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SETUP_IN) [file rootname $::env(ECO_SETUP_IN)].sdc
+source $::env(ECO_HOLD_TRUNKS)
 
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) a]
@@ -47,6 +58,9 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SETUP_SPEF)
 }
 set target [expr {$::env(ECO_SETUP_TARGET) * 1e-12}]
+
+# Released wires back on the nets that an earlier session widened
+rb_restore_wires $block $::env(ECO_RESTORE_TCL)
 
 # The incremental global route starts ahead of every edit, so that it
 # knows each new net: a buffer's net made before it started, under a
@@ -162,13 +176,18 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 
 # Released paths under the target that have no new cell to size: the
-# path's longest wire, from a released driver to one load, gets a buffer
-# halfway along it. R20's case is the released enable of a clock gate,
-# u_in/u_gate_noise/u_icg/ENA, whose 120 um wire (67.7 ps at SS) lost
-# 8 ps of slack to the ECO's later spine clock tree, from which the port
-# budgets count. The new nets have no wire load in this session, so the
-# corner checks after routing judge the result.
+# path's longest wire, from a released driver to one load, gets a strong
+# buffer beside the driver, which takes over that load. R20's case is the
+# released enable of a clock gate, u_in/u_gate_noise/u_icg/ENA, whose
+# 120 um wire (67.7 ps at SS, from a NAND2x2) lost 8 ps of slack to the
+# ECO's later spine clock tree, from which the port budgets count. A BUFx4
+# placed halfway along the wire (R20's third run) made it worse once
+# routed: the NAND2x2 still drove half the wire (77.0 ps) and the buffer
+# added 12.2 ps. Beside the driver, the NAND2x2 drives only the buffer's
+# pin. The new nets have no wire load in this session, so the corner checks
+# after routing judge the result.
 set wire_count 0
+set ::rb_wire_buffer BUFx6f_ASAP7_75t_L
 set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
     -slack_max $::env(ECO_SETUP_TARGET)]
 set buffered {}
@@ -203,12 +222,11 @@ foreach path $paths {
     if {$load_name in $buffered} continue
     lappend buffered $load_name
     lassign [[$driver getInst] getLocation] x0 y0
-    lassign [[$load getInst] getLocation] x1 y1
-    set x [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]]
-    set y [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $load_pin] -location [list $x $y] \
+    set x [ord::dbu_to_microns $x0]
+    set y [ord::dbu_to_microns $y0]
+    insert_buffer -buffer_cell $::rb_wire_buffer -load_pins [list $load_pin] -location [list $x $y] \
         -buffer_name rb_wire_$wire_count -net_name rb_wire_net_$wire_count
-    note "wire: [get_full_name $driver_pin] to $load_name, [format %.1f $longest_delay] ps of wire on a released path at [format %.1f [get_property $path slack]] ps, takes a buffer at ($x, $y) um"
+    note "wire: [get_full_name $driver_pin] to $load_name, [format %.1f $longest_delay] ps of wire on a released path at [format %.1f [get_property $path slack]] ps, takes a $::rb_wire_buffer beside the driver at ($x, $y) um"
     incr wire_count
 }
 
@@ -270,15 +288,8 @@ if {[info exists ::env(ECO_SETUP_DRY)] && $::env(ECO_SETUP_DRY)} {
     close $report
     exit 0
 }
-if {[dict size $resized] == 0 && $slew_count == 0 && $wire_count == 0} {
-    note "setup: nothing to change, the route passes on as it is"
-    file copy -force $::env(REPORTS_DIR)/5_hold_drc.rpt $::env(REPORTS_DIR)/5_setup_drc.rpt
-    filler_placement $::env(FILL_CELLS)
-    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_SETUP_OUT)
-    orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_SETUP_OUT)].sdc
-    close $report
-    exit 0
-}
+# Without a change to the cells the router still runs: it repairs the
+# earlier stages' wires beside the held trunk.
 
 # Legalize the changed cells with every other cell held, and route the nets
 # on their pins again.
@@ -312,6 +323,25 @@ foreach name $moving {
         dict set touched [$net getName] $net
     }
 }
+# Released pins that lost their access point in an earlier attempt of this
+# stage (DRT-1231): their nets lose their wires too.
+set free_pins {}
+set stream [open $::env(ECO_FREE_PINS) r]
+foreach line [split [read $stream] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} { lappend free_pins $line }
+}
+close $stream
+foreach pin $free_pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 976 "Pin $pin of an earlier attempt is not in the database."
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    dict set touched [$net getName] $net
+    note "net [$net getName] of pin $pin loses its wires"
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -331,7 +361,37 @@ if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)] && $::env(VIA_IN_PIN_MIN_LAYER) ne
 if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)] && $::env(VIA_IN_PIN_MAX_LAYER) ne ""} {
     lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-detailed_route {*}$route_args
+# A released pin that loses its access point stops the router (DRT-1231)
+# before it writes anything: the pins it named go to ECO_FREE_PINS and the
+# session ends with code 3 for make to start the next attempt.
+rb_hold_trunks $block
+set log_file [file join $::env(LOG_DIR) 5_6_readback_setup.log]
+set log_start [expr {[file exists $log_file] ? [file size $log_file] : 0}]
+if {[catch {detailed_route {*}$route_args} message]} {
+    set text ""
+    if {[file exists $log_file]} {
+        set stream [open $log_file r]
+        seek $stream $log_start
+        set text [read $stream]
+        close $stream
+    }
+    set found {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        if {$pin ni $free_pins && $pin ni $found} { lappend found $pin }
+    }
+    if {![string match *DRT-1231* $message] || [llength $found] == 0} {
+        utl::error FLW 977 "Detailed route failed: $message"
+    }
+    set stream [open $::env(ECO_FREE_PINS) a]
+    foreach pin $found {
+        puts $stream $pin
+        note "pin $pin had no access point"
+    }
+    close $stream
+    close $report
+    exit 3
+}
+rb_release_trunks
 
 # Every signal net with two pins or more must have wires: the router does
 # not count a net it never routed as a miss.

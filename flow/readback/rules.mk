@@ -230,26 +230,47 @@ $(RB_ECO_RESULTS)/5_4_readback_hold.odb: $(RB_ECO_RESULTS)/5_4_readback_clean.od
 
 # Setup and slew on the extracted route (eco_setup.tcl): new cells on paths
 # under RB_SETUP_TARGET at SS take a stronger size of their own function,
-# a released path still under it gets a buffer halfway along its longest
-# wire, and released nets over their slew limit give their loads to a
-# buffer beside the driver; the nets on the changed cells' pins are routed
-# again. The router's misses left are in 5_setup_drc.rpt.
+# a released path still under it gets a strong buffer beside the driver of
+# its longest wire, and released nets over their slew limit give their
+# loads to a buffer beside the driver; the nets on the changed cells' pins
+# are routed again. The nets of restore_nets.txt first get their released
+# wires back (restore_wires.py reads them from the released top's DEF), and
+# the router runs with the released clock trunk held at its true width
+# (hold_trunks.tcl), so that it also repairs what the earlier stages' router
+# sessions left too close to the trunk. A released pin without an access
+# point stops the router (DRT-1231) as in the route stage: its pin goes to
+# setup_pins.txt, whose nets lose their wires in the next attempt, at most
+# four; the list starts from flow/readback/setup_pins.txt, what stopped
+# R21's first attempt. The router's misses left are in 5_setup_drc.rpt.
 RB_SETUP_TARGET := 25
 
 $(RB_STAMPS)/setup: FORCE
-	@$(STAMP) $@ flow/readback/eco_setup.tcl flow/ruyigi_ilv/eco_extract.tcl $(TOP_FLOW_SDC) \
+	@$(STAMP) $@ flow/readback/eco_setup.tcl flow/readback/hold_trunks.tcl flow/readback/restore_wires.py \
+	    flow/readback/restore_nets.txt flow/readback/setup_pins.txt flow/ruyigi_ilv/eco_extract.tcl $(TOP_FLOW_SDC) \
 	    "target=$(RB_SETUP_TARGET)" "end_iter=$(RB_ROUTE_END_ITER)" "eco_threads=$(RB_THREADS)" $(TOP_SETTINGS)
 
-$(RB_ECO_RESULTS)/5_4_readback_setup.odb: $(RB_ECO_RESULTS)/5_4_readback_hold.odb $(RB_STAMPS)/setup
-	rm -f $@ $(RB_ECO_RESULTS)/readback_hold.spef $(RB_ECO_REPORTS)/5_setup_drc.rpt
+$(RB_ECO_RESULTS)/5_4_readback_setup.odb: $(RB_ECO_RESULTS)/5_4_readback_hold.odb $(RB_STAMPS)/setup \
+                                         $(TOP_FINAL)/6_final.odb
+	rm -f $@ $(RB_ECO_RESULTS)/readback_hold.spef $(RB_ECO_REPORTS)/5_setup_drc.rpt $(RB_ECO_RESULTS)/restore_wires.tcl
+	test -s $(TOP_FINAL)/6_final.def
+	python3 flow/readback/restore_wires.py $(TOP_FINAL)/6_final.def flow/readback/restore_nets.txt \
+	    $(RB_ECO_RESULTS)/restore_wires.tcl
 	EXTRACT_ODB=$< EXTRACT_SPEF=$(RB_ECO_RESULTS)/readback_hold.spef \
 	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/ruyigi_ilv/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_readback_setup_extract
 	test -s $(RB_ECO_RESULTS)/readback_hold.spef
-	ECO_SETUP_IN=5_4_readback_hold.odb ECO_SETUP_OUT=5_4_readback_setup.odb \
+	cp flow/readback/setup_pins.txt $(RB_ECO_RESULTS)/setup_pins.txt
+	for attempt in 1 2 3 4; do \
+	    pins=$$(wc -l < $(RB_ECO_RESULTS)/setup_pins.txt); \
+	    ECO_SETUP_IN=5_4_readback_hold.odb ECO_SETUP_OUT=5_4_readback_setup.odb \
 	    ECO_SETUP_SPEF=$(RB_ECO_RESULTS)/readback_hold.spef ECO_SETUP_TARGET=$(RB_SETUP_TARGET) \
-	    ECO_FLOW_SDC=$(ROOT)/sdc/ruyigi_ilv.flow.sdc \
+	    ECO_FLOW_SDC=$(ROOT)/sdc/ruyigi_ilv.flow.sdc ECO_HOLD_TRUNKS=$(ROOT)/flow/readback/hold_trunks.tcl \
+	    ECO_RESTORE_TCL=$(RB_ECO_RESULTS)/restore_wires.tcl ECO_FREE_PINS=$(RB_ECO_RESULTS)/setup_pins.txt \
 	    ECO_ROUTE_END_ITER=$(RB_ROUTE_END_ITER) ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
-	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_setup.tcl RUN_LOG_NAME_STEM=5_6_readback_setup
+	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_setup.tcl RUN_LOG_NAME_STEM=5_6_readback_setup \
+	        && break; \
+	    [ $$(wc -l < $(RB_ECO_RESULTS)/setup_pins.txt) -gt $$pins ] || exit 1; \
+	    [ $$attempt -lt 4 ] || exit 1; \
+	done
 	test -f $(RB_ECO_REPORTS)/5_setup_drc.rpt
 	test -s $@
 
