@@ -17,7 +17,8 @@
 # from the rule) as special wires, and loses its global-route guides. The
 # router then neither moves nor reroutes it.
 # rb_release_trunks, after detailed_route: the copies are deleted and the
-# nets are plain nets again, with their own wires as they were.
+# nets are plain nets again, with their own wires, detached during the
+# session, attached again as they were.
 
 proc rb_hold_trunks {block} {
     set ::rb_held {}
@@ -59,24 +60,31 @@ proc rb_hold_trunks {block} {
         }
         incr shapes $count
         # The router stops on a special net that has global-route guides
-        # (DRT-0218); a held net is not routed, so its guides go.
+        # (DRT-0218); a held net is not routed, so its guides go. Its own
+        # wire is detached from it for the session: R21's first attempt
+        # found one held net's wire deleted by the router.
         $net clearGuides
+        $wire detach
         $net setSpecial
-        lappend ::rb_held $net
+        lappend ::rb_held [list $net $wire]
     }
     utl::info FLW 984 "trunk held: [llength $::rb_held] nets with a non-default rule, $shapes shapes as special wires"
     return [llength $::rb_held]
 }
 
 proc rb_release_trunks {} {
-    foreach net $::rb_held {
+    set replaced 0
+    foreach held $::rb_held {
+        lassign $held net wire
         foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
         $net clearSpecial
-        if {[$net getWire] eq "NULL"} {
-            utl::error FLW 985 "Held net [$net getName] lost its wires in the router."
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr replaced
         }
+        $wire attach $net
     }
-    utl::info FLW 986 "trunk released: [llength $::rb_held] nets"
+    utl::info FLW 986 "trunk released: [llength $::rb_held] nets get their own wires back ($replaced had a wire of the router's, deleted)"
     set ::rb_held {}
 }
 

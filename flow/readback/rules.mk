@@ -243,11 +243,15 @@ $(RB_ECO_RESULTS)/5_4_readback_hold.odb: $(RB_ECO_RESULTS)/5_4_readback_clean.od
 # four; the list starts from flow/readback/setup_pins.txt, what stopped
 # R21's first attempt. The router's misses left are in 5_setup_drc.rpt.
 RB_SETUP_TARGET := 25
+# The held trunk's router reads some 3,600 misses at first (R21, against
+# 1,364 without the hold in R20); its eighth round left 62, crowded in the
+# rotator's area of the spine, where each later round takes a minute or two.
+RB_SETUP_END_ITER := 20
 
 $(RB_STAMPS)/setup: FORCE
 	@$(STAMP) $@ flow/readback/eco_setup.tcl flow/readback/hold_trunks.tcl flow/readback/restore_wires.py \
 	    flow/readback/restore_nets.txt flow/readback/setup_pins.txt flow/ruyigi_ilv/eco_extract.tcl $(TOP_FLOW_SDC) \
-	    "target=$(RB_SETUP_TARGET)" "end_iter=$(RB_ROUTE_END_ITER)" "eco_threads=$(RB_THREADS)" $(TOP_SETTINGS)
+	    "target=$(RB_SETUP_TARGET)" "end_iter=$(RB_SETUP_END_ITER)" "eco_threads=$(RB_THREADS)" $(TOP_SETTINGS)
 
 $(RB_ECO_RESULTS)/5_4_readback_setup.odb: $(RB_ECO_RESULTS)/5_4_readback_hold.odb $(RB_STAMPS)/setup \
                                          $(TOP_FINAL)/6_final.odb
@@ -265,7 +269,7 @@ $(RB_ECO_RESULTS)/5_4_readback_setup.odb: $(RB_ECO_RESULTS)/5_4_readback_hold.od
 	    ECO_SETUP_SPEF=$(RB_ECO_RESULTS)/readback_hold.spef ECO_SETUP_TARGET=$(RB_SETUP_TARGET) \
 	    ECO_FLOW_SDC=$(ROOT)/sdc/ruyigi_ilv.flow.sdc ECO_HOLD_TRUNKS=$(ROOT)/flow/readback/hold_trunks.tcl \
 	    ECO_RESTORE_TCL=$(RB_ECO_RESULTS)/restore_wires.tcl ECO_FREE_PINS=$(RB_ECO_RESULTS)/setup_pins.txt \
-	    ECO_ROUTE_END_ITER=$(RB_ROUTE_END_ITER) ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
+	    ECO_ROUTE_END_ITER=$(RB_SETUP_END_ITER) ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
 	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_setup.tcl RUN_LOG_NAME_STEM=5_6_readback_setup \
 	        && break; \
 	    [ $$(wc -l < $(RB_ECO_RESULTS)/setup_pins.txt) -gt $$pins ] || exit 1; \
