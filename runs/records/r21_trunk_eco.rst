@@ -1,0 +1,111 @@
+.. ===========================================================================
+.. r21_trunk_eco.rst : release 1.1 ECO, router against the clock trunk
+.. ===========================================================================
+
+=====================================================================
+R21 Release 1.1: the ECO's router against the released clock trunk
+=====================================================================
+
+Run on the build folder that R20 left (release 1.0 built and signed off,
+the ECO's databases up to its hold stage). Only the ECO's setup stage and
+the stages after it ran again.
+
+Why the router did not see the trunk
+====================================
+
+R20's sign-off of the ECO reported 1,209 routing violations, most of them
+narrow new or rerouted wires 24 nm from the 120 nm M5 (160 nm M6, M7) wires
+of the released clock trunk, whose nets carry the non-default rule
+``clock_trunk``; the technology's M5 spacing table asks 72 nm beside a wire
+wider than 25 nm. The ECO's router reported none, and OpenROAD's
+``check_drc`` on the database found none. The checks below used OpenROAD's
+detailed-route check (``drt::check_drc``) in scratch sessions; the
+committed ``flow/readback/diag_trunk.tcl`` and ``diag_markers.py`` do the
+same.
+
+- In a box of 8 x 13 um around one reported pair (``beat_index_high[119]``
+  and ``clknet_3_3_0_u_cfg/g_table[0].table_clk`` at 143.7, 124.1 um) of
+  R20's second final database, the check found 9 markers. With that one
+  trunk net turned into a special net whose special wires copy its three
+  wide shapes, it found 30, the reported pair among them. The same shapes as
+  special wires of the net left as a plain net changed nothing, nor did a
+  check of the same box on a database read from the DEF.
+- The database stores the trunk at its true width: the shapes that OpenROAD
+  computes from each net's wire paths and rule are 120 nm on M5 and 160 nm
+  on M6 and M7, equal to the DEF's. The router's sessions read them
+  narrower; it was not traced further in the router's source.
+- Die-wide, with every routed net of a non-default rule held as special
+  wires (``hold_trunks.tcl``) against as stored:
+
+  =========================================  ==========  ============
+  Database                                    as stored   trunk held
+  =========================================  ==========  ============
+  release 1.0 final (212 nets held)           301         1,624
+  R20 setup stage (third run, 210 nets held)  305         3,278
+  =========================================  ==========  ============
+
+  Of the ECO's 3,278 markers with the trunk held, 1,809 are not in the
+  release's report (1,669 Metal Spacing, 67 end-of-line keep-out, 39 corner
+  spacing, 33 end-of-line spacing, 1 short), naming 611 nets. Without the
+  hold the ECO has 44 markers that the release does not.
+- The held view is stricter than sign-off's: the release passed sign-off's
+  routing check (R15, R20) with 1,323 more markers in the held view than as
+  stored, mostly parallel runs under 50 nm at 24 nm beside the trunk on M5
+  (526 of its 811 Metal Spacing markers) and line ends. A router that sees
+  the held trunk therefore routes at least as far from it as sign-off asks,
+  and also moves some released wires that sign-off accepted.
+
+What else the ECO had changed on the trunk
+==========================================
+
+Comparing the trunk nets' shapes in R20's setup-stage database with the
+release's: 204 of the 212 routed nets are unchanged; 5 were routed again by the
+ECO (``clknet_0_clk_regs``, ``clknet_2_2_0_clk_regs``,
+``clknet_0_u_cfg/g_table[0].table_clk``,
+``clknet_3_1__leaf_u_rot/llr_clk``, ``clknet_3_2_0_u_rot/scale_clk``), 2
+lost their rule in the clean-up stage, and one, ``clock_part_repeater_3_net``
+(the partitions' clock between ``u_part2`` and ``u_part3``), kept every
+path and via but had its four short M6 pin stubs widened from the default
+width (DEF ``TAPER``) to the rule's 160 nm, which ran them into both
+partitions' blockages: sign-off's Short and Rect Only on M6 at their clock
+pins. A router session of the ECO rewrote that net; which one was not
+traced.
+
+The mend
+========
+
+The setup stage (``flow/readback/eco_setup.tcl``) now:
+
+- restores the released wires of the nets in
+  ``flow/readback/restore_nets.txt`` (``clock_part_repeater_3_net``) from
+  the released top's DEF (``restore_wires.py`` writes them as Tcl data;
+  ``rb_restore_wires`` encodes them). On R20's setup-stage database the
+  restored net's shapes equal the release's, all 34 paths;
+- holds every routed net with a non-default rule as special wires while its
+  router runs (``rb_hold_trunks``): a copy of each shape, the global-route
+  guides cleared, the net's own wire detached; after the router the copies
+  go and the wires are attached again (``rb_release_trunks``);
+- buffers the clock-gate enable's long wire with a ``BUFx6f`` beside its
+  ``NAND2x2`` driver, in place of R20's ``BUFx4`` halfway along it.
+
+Attempts of the setup stage:
+
+1. The router stopped at once (DRT-0218, guides of a special net): the
+   hold now clears the held nets' guides.
+2. The router stopped in its third round (DRT-1231, no access point for
+   ``u_cfg/g_table[1].entries[73]$_DFF_P_/SE``): the stage now retries as
+   the route stage does, and ``flow/readback/setup_pins.txt`` starts with
+   that pin, whose net ``net5691`` loses its wires first.
+3. Eight rounds: 3,652, 2,316, 2,265, 828, 293, 127, 73, 64 and 62 misses,
+   crowded in the rotator's area of the spine (shorts and spacing on M2 to
+   M4 among released ``u_rot`` and ``scale_table`` nets). Then the stage's
+   own test stopped it: the held net ``u_cfg/entry_clk`` had lost its wire
+   in the router. The held nets' wires are now detached during the router's
+   session, and the stage runs up to 20 rounds (``RB_SETUP_END_ITER``).
+4. Eighteen rounds to 0 misses (3,652 at first, 62 after the eighth, 0 after
+   the eighteenth), 70 minutes at 12 threads; no held net had a wire of the
+   router's. The corner checks on the extracted route passed: setup +15.7 ps
+   at SS, hold +4.5 ps at FF, no slew or capacitance miss
+   (``r21_eco_check.txt``). The clock-gate enable path, at +10.9 ps in the
+   session before the buffer, is no longer the worst. The final database and
+   GDS followed (stages 6_1 to GDS, 12 minutes).
