@@ -106,6 +106,10 @@ Attempts of the setup stage:
    the eighteenth), 70 minutes at 12 threads; no held net had a wire of the
    router's. The corner checks on the extracted route passed: setup +15.7 ps
    at SS, hold +4.5 ps at FF, no slew or capacitance miss
-   (``r21_eco_check.txt``). The clock-gate enable path, at +10.9 ps in the
-   session before the buffer, is no longer the worst. The final database and
-   GDS followed (stages 6_1 to GDS, 12 minutes).
+   (``r21_eco_check.txt``). The final database and GDS followed (stages
+   6_1 to GDS, 12 minutes). Its final report with the functional
+   constraints (``build/readback/eco/reports/final/timing.rpt``) still has
+   the clock-gate enable as the worst path at SS, +19.2 ps: the ``NAND2x2``
+   now drives 13.7 ps into the ``BUFx6f``, which drives the wire in 27.7 ps,
+   and the wire itself takes 54.7 ps (167.7 ps of slew at ``ENA``). Hold at
+   FF there is +2.3 ps.
