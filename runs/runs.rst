@@ -234,3 +234,13 @@ figure that the stage does not give.
      - \-
      - 25,750 (partition synthesis)
      - records/r20_rotation_eco.rst
+   * - R21
+     - ruyigi_ilv release 1.1 ECO
+     - setup stage again on R20's hold-stage database, with the clock trunk held at its width during routing, the partitions' clock net's released pin stubs restored and the clock-gate enable buffered beside its driver: 18 router rounds to 0 misses, corner checks pass, final database and GDS; sign-off FAIL on routing (34 violations, from 1,209) and drc (19 markers at the same places), nets rerouted 5,218 of 2,900, 27 checks pass
+     - +5.4 (sign-off)
+     - \-
+     - +4.5 (sign-off)
+     - \-
+     - 34 (sign-off routing)
+     - 31,265 (spine, final)
+     - records/r21_trunk_eco.rst

@@ -27,15 +27,15 @@ ruyigi_ilv,timed_endpoints,23435
 ruyigi_ilv,wire_length_um,465848
 ruyigi_ilv_readback,bench_frame_latency_cycles,15
 ruyigi_ilv_readback,bench_llr_per_cycle,128
-ruyigi_ilv_readback,cell_area_um2,4160.67
+ruyigi_ilv_readback,cell_area_um2,4160.81
 ruyigi_ilv_readback,core_area_um2,104059
 ruyigi_ilv_readback,die_area_um2,105480
 ruyigi_ilv_readback,excepted_endpoints,0
 ruyigi_ilv_readback,exceptions,1
-ruyigi_ilv_readback,hold_slack_ns,0.004435
+ruyigi_ilv_readback,hold_slack_ns,0.004508
 ruyigi_ilv_readback,period_ns,0.914
-ruyigi_ilv_readback,power_mw,339.102
-ruyigi_ilv_readback,setup_slack_ns,-0.003843
+ruyigi_ilv_readback,power_mw,339.098
+ruyigi_ilv_readback,setup_slack_ns,0.005415
 ruyigi_ilv_readback,synth_cells,24153
 ruyigi_ilv_readback,timed_endpoints,23442
-ruyigi_ilv_readback,wire_length_um,508046
+ruyigi_ilv_readback,wire_length_um,508317

@@ -113,3 +113,80 @@ Attempts of the setup stage:
    now drives 13.7 ps into the ``BUFx6f``, which drives the wire in 27.7 ps,
    and the wire itself takes 54.7 ps (167.7 ps of slew at ``ENA``). Hold at
    FF there is +2.3 ps.
+
+Sign-off of R21's final database
+================================
+
+``signoff run signoff/ruyigi_ilv_readback.toml --record -j 11``, 02:37 to
+03:30 UTC (excerpt ``r21_signoff.txt``): SIGNOFF FAIL, 27 checks passed,
+routing and drc failed, goals open.
+
+- Passed: lock, size, design, structure, coverage, bench, equiv,
+  crossings, placement, rtl, gatesim, frozen, grid, parasitics,
+  electrical, slack, corners, power, mutants, macros, exceptions, clocks,
+  constrained, sdc, ir, lvs, levels. Setup +5.4 ps (worst of every mode
+  and corner), hold +4.5 ps, 339.1 mW; R20's -3.8 ps at the clock-gate
+  enable is gone.
+- Routing: 34 violations, from R20's 1,209 (``violations.txt`` of the
+  run's routing folder). Each is between a clock net of the trunk rule,
+  which the router held as special wires, and another net: corner spacing
+  on M3 (15) and M4 (3), end-of-line spacing and keep-out on M4 (12), and
+  metal spacing on M5 and M6 (4, two of them between two trunk nets). The
+  router ended at 0 misses: two held nets, both special during its
+  session, are not checked against each other, and why it did not count
+  the M3 and M4 corner and end-of-line cases beside the held copies was not
+  traced. Sign-off's routing check reads the wires back from
+  a DEF into a fresh database and holds nets of a non-default rule to the
+  LEF's spacing.
+- drc: 13 M3 corner-to-corner (M3.S.6) and 6 M4 spacing (M4.S.2) markers
+  in the deck's 219 sampled windows, at the routing check's M3 and M4
+  places; R20's first final database had none in the same windows.
+- Goals: nets rerouted 5,218 against the ECO's goal of 2,900 (R20: 3,735).
+  The held trunk made the router move released wires beside it that the
+  release had, and sign-off had accepted: the held view is stricter than
+  sign-off's (first section). Cells added, removed and resized stayed
+  within their goals.
+
+The held view against sign-off's violations: ``diag_trunk.tcl`` with the
+trunk held, on R21's final database (171 s at four threads), finds 319
+markers, 89 of them not in the release's held report; within 0.1 um of
+sign-off's 34 violations it has markers at only 2 (the M5 pair of
+``clknet_1_1_0_clk_regs`` and ``rb_branch_net_26710028``, which the
+router's last round had not counted either; not traced). The M3 and M4
+corner and end-of-line cases beside the held copies, and the pairs of two
+held nets, are not seen in the held view, so a router that works in it
+cannot repair them.
+
+Also tried, not used: with the non-default rule taken off every net, the
+router's check of R21's final database finds 348 markers against the
+release's 301, 113 of them not in the release's report; they were not
+compared with sign-off's 34.
+
+Own checks on this data
+=======================
+
+``make checks-readback``, 03:04 to 03:39 UTC, on the sign-off folder of
+the run above: CHECKS PASS.
+
+==============  ======================================================
+Check           Result
+==============  ======================================================
+latency         PASS, 4 far cycles, 4 netlist stages (limit 5)
+xcheck          PASS, 0 unknown samples in 1,405 judged cycles
+floorplan_top   PASS, utilization 52.88% (53 +- 0.89), channel 8.64 um
+slvt            PASS, spine 0.00%, block 15.60% (limit 25%)
+insertion       PASS, SS 488.7 ps and 95.9 ps of skew (600, 100)
+flat_timing     PASS, setup +3.71 ps at SS, hold +4.51 ps at FF
+ir_sum          PASS, VDD 1.617%, VSS 1.591% (limit 3%)
+scan            PASS, 20 of 20 top chains, 3,813 flops
+==============  ======================================================
+
+What next
+=========
+
+In order: the 34 routing violations (route the signal nets named in them
+again with the trunk held, in a stage of their own, or give the held
+copies' M3 and M4 shapes room for corner and end-of-line spacing); the
+goal on nets rerouted, which is the ECO configuration's own limit and is
+left as set; the 1.1 package (``make views``) and its Liberty models
+against flat timing.

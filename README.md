@@ -36,90 +36,67 @@ patches in `eco/readback/` and then `eco/rotation/` are applied by make to a
 copy in `build/readback/src`, and both changes are laid out in one ECO of
 the released top's final database (`make top-eco-readback`).
 
-**Status at the commit of this text: not signed off.** What was run (R20,
-record `runs/records/r20_rotation_eco.rst`):
+**Status at the commit of this text: not signed off.** Sign-off of the
+ECO's final database (R21, `runs/records/r21_trunk_eco.rst`, excerpt
+`runs/records/r21_signoff.txt`) passed 27 checks and failed two:
 
-- The patched RTL passes all twelve bench runs of the ECO configuration
-  (`signoff run signoff/ruyigi_ilv_readback.toml --only
-  lock,design,bench,coverage,mutants`): coverage 100% of 313 lines and 86
+- routing: 34 violations, from R20's 1,209, each between a clock net of
+  the released trunk's non-default rule and another net (corner spacing on
+  M3 and M4, end-of-line rules on M4, four metal-spacing ones on M5 and
+  M6);
+- drc: 19 markers (M3 corner-to-corner, M4 spacing) in the deck's sampled
+  windows, at the same places;
+- open: nets rerouted 5,218 against the ECO's goal of 2,900 (R20: 3,735).
+
+Setup +5.4 ps and hold +4.5 ps at sign-off, every mode and corner; equiv,
+gatesim, lvs, frozen, slack, ir and the rest pass. `signoff/pending` lists
+the three. What was run:
+
+- The patched RTL passes all twelve bench runs of the ECO configuration,
+  in R21's sign-off as in R20's: coverage 100% of 313 lines and 86
   branches, mutants 30 of 30 and 20 of 20 in control logic; the workload
   still gives 128 LLRs per cycle and a frame latency of 15 cycles. The
   `mix` run holds every codeword and every partition within 8 LLRs of every
   other per lane group and slot type over seven cases (N_0 of 204, 205 and
   206 among them); without the rotation patch it fails 336 of its 448
-  spreads.
+  spreads (R20, `runs/records/r20_rotation_eco.rst`).
 - The cone comparison finds 84 changed endpoints: the 16 status-word
   inputs and the output `st_data[13]` of the read-back, and the 64 slot
   copies of the rotator's select register and the 4 bits of `rot_rotation`.
-  Each rotation endpoint now takes the function of another released
-  register input, so the ECO swaps their nets (68 swaps, no gate added).
-  The read-back cones are copied into the released database as 1,257
-  cells, and the 555 released nets that they read give their new loads to
-  a buffer beside the driver.
-- The ECO is laid out to GDS (R20) but not signed off. The build folder
-  began empty, and release 1.0 was rebuilt from the checkout first: the
-  partition's views came out equal to the committed ones, the partition's
-  sign-off passed with R14's figures, and the rebuilt top's sign-off gave
-  SIGNOFF PASS with 31 checks and R15's figures. The ECO placed 1,814
-  cells (1,256 gates, `st_data[13]`, 555 branch buffers, repair buffers),
-  swept 34 gates and swapped the 68 rotation selects; its route ended at 6
-  router misses, which the clean-up stage routed away (two released clock
-  nets lose their wide-wire rule; the register tree's root, rerouted because
-  the router had left it open, keeps its rule); the hold stage put 19 delay
-  cells at fast-corner hold misses.
-- The corner checks on that route failed at SS: setup -83.6 ps into
-  `st_data` and 2 slew misses. The placement stage times the new nets
-  without their wires (it reads the released extraction again over the
-  placement's estimate), so its report (+330.8 ps) and its repairs missed
-  the new logic's weak cells driving long wires. A stage on the extracted
-  route (`flow/readback/eco_setup.tcl`) now sizes new cells on paths under
-  25 ps, buffers the two released nets over their slew limit and the long
-  wire into the released clock gate enable `u_in/u_gate_noise/u_icg/ENA`.
-- Sign-off of the ECO before that last buffer (`signoff run
-  signoff/ruyigi_ilv_readback.toml`, R20,
-  `runs/records/r20_signoff_first_final.txt`): setup -3.8 ps at SS on
-  `dm_cfg` to `u_in/u_gate_noise/u_icg/ENA` (1 endpoint; the ECO's spine
-  clock tree runs 7 ps later on average, and the port budgets count from
-  the mean arrival), 3,735 nets rerouted against the ECO's goal of 2,900,
-  and 1,209 routing violations (Metal_Spacing, corner and end-of-line
-  spacing on M5 to M7, and a short of `clock_part_repeater_3_net` at
-  `u_part2`'s clock pin), most of them between new or rerouted nets and the
-  wide M5 to M7 wires of the released clock trunk: the router laid narrow
-  wires 24 nm from 120 nm trunk wires, where the technology asks 72 nm. The
-  router's own report and OpenROAD's `check_drc` on the database count none
-  of them; why the router did not see the trunk's width was not found. A
-  trial that routes the trunk nets again inside the ECO's route counted
-  4,596 misses after its first pass and was stopped unfinished. Every other
-  check passed, drc (the deck on 219 of 1,092 windows) and lvs among them.
-- Sign-off with a buffer halfway along that enable's wire
-  (`runs/records/r20_signoff_second_final.txt`, stopped in drc): setup
-  passed at every mode and corner, the routing violations stayed at 1,209,
-  and the buffer's output net was unrouted (parasitics, lvs and routing
-  each name it), because the setup stage made the net before its
-  incremental global route started. The stage now starts that route before
-  its edits and fails on any net left without wires. Its third run routed
-  to 0 router misses, but with the buffer's output net routed the corner
-  checks read -9.6 ps of setup at SS on that enable: the `NAND2x2` now
-  drives 60 um of wire into the buffer's input, 89.2 ps from its output to
-  the enable against 67.7 ps without the buffer. The flow therefore stops
-  at the corner checks at this commit, and no final database of it exists;
-  `build/readback/signoff` of the run's build folder holds the second.
-- The ECO's own checks, the 1.1 package and the reading of its Liberty
-  models against flat timing have not run. What is open, in order:
-  routing against the clock trunk, setup at the clock gate enable, nets
-  rerouted over the goal, then these (`runs/records/r20_rotation_eco.rst`,
-  last section).
+  Each rotation endpoint takes the function of another released register
+  input, so the ECO swaps their nets (68 swaps, no gate added). The
+  read-back cones are copied into the released database as 1,257 cells,
+  and the 555 released nets that they read give their new loads to a
+  buffer beside the driver.
+- R20 placed, routed, cleaned and hold-mended the ECO (1,814 cells placed,
+  34 gates swept, 19 hold delay cells) on a rebuilt release 1.0 (both
+  levels SIGNOFF PASS with R14's and R15's figures). Its sign-offs failed
+  on 1,209 routing violations against the released clock trunk's wide
+  wires, and on setup at the clock-gate enable `u_in/u_gate_noise/u_icg/ENA`.
+- R21 found why the ECO's router did not see the trunk: its sessions read
+  the routed nets of the trunk's rule at the default width. Held as special
+  wires that copy their shapes, the trunk is seen (OpenROAD's own check on
+  R20's database then finds the reported pairs). The setup stage
+  (`flow/readback/eco_setup.tcl`, `hold_trunks.tcl`) now holds the trunk so
+  while its router runs, restores the released wires of
+  `clock_part_repeater_3_net`, whose pin stubs an earlier router session
+  had widened into both partitions (`restore_wires.py`), and drives the
+  clock-gate enable's long wire from a `BUFx6f` beside its `NAND2x2`. Its
+  router took 18 rounds to 0 misses; the corner checks passed (setup
+  +15.7 ps at SS, hold +4.5 ps at FF).
+- The ECO's own checks on R21's data (`make checks-readback`, 35 minutes
+  after its sign-off) all passed: latency, xcheck, floorplan_top, slvt,
+  insertion (skew 95.9 ps at SS against 100), flat_timing (setup +3.71 ps
+  at SS, hold +4.51 ps at FF across both levels), ir_sum (1.617% VDD,
+  1.591% VSS) and scan (20 top chains, 3,813 flops).
+- CI (`.ci/run`): CI_README
+- The 1.1 package (`make views`) and the reading of its Liberty models
+  against flat timing have not run. What is open, in order: the 34 routing
+  violations (the router's held view does not count them), the goal on
+  nets rerouted, then the package.
 - R19, the read-back ECO alone without the branch buffers, routed clean
-  after a clean-up stage but failed its corner checks (setup -55.7 ps at SS
-  on new paths into `st_data`, 182 slew misses at SS on table-register
-  outputs, hold -7.9 ps at FF where the clean-up had taken the wide-wire
-  rule off a clock net); `runs/records/r19_eco_route_cleanup.rst`.
-- CI (`.ci/run`) passed in a fresh clone with an empty HOME in 17 min at
-  commit `873a898` (11 steps, among them the ECO configuration's lock,
-  design, bench, mutants, coverage and early checks on the patched copy
-  with both changes); later commits change only documents and comments.
-- No ECO script or patch was retired by the rotation change: it is laid out
-  in the same ECO as the read-back, whose scripts all run.
+  after a clean-up stage but failed its corner checks;
+  `runs/records/r19_eco_route_cleanup.rst`.
 
 ### Release 1.0
 
@@ -167,7 +144,7 @@ says so.
 | Slew, capacitance, fanout | Liberty limits | clean at both levels | R15 sign-off | met |
 | Scan enable at SS | within a 10 ns shift cycle | worst arrival 1,063.1 ps from the port, slew 222.8 ps | R15, flow report `scan_enable.rpt` | met |
 | Function, coverage, mutants | sign-off bars | 100% lines and branches; mutants pass at both levels (partition 96.7% with one equivalent survivor); 1.1: 12 runs pass, 100% lines and branches, mutants 30/30 and 20/20 | R15 sign-off; 1.1 `--only design,bench,coverage,mutants` | met |
-| ECO size (1.1) | set before the run in the ECO configuration: at most 2,100 cells added, 40 removed, 0 resized, 2,900 nets rerouted | R20's first sign-off: 1,835 added, 34 removed, 0 resized, 3,735 nets rerouted | R20 sign-off `goals` | open (nets rerouted) |
+| ECO size (1.1) | set before R20's run in the ECO configuration: at most 2,100 cells added, 40 removed, 0 resized, 2,900 nets rerouted | R21: nets rerouted 5,218, the other three within their goals (R20: 1,835 added, 34 removed, 0 resized, 3,735 rerouted) | R21 sign-off `goals` | open (nets rerouted) |
 | Cells | about 115,000 | 115,474 logic cells across both levels in sign-off; placed 29,463 top and 4 x 29,551 | R15 | reported |
 
 Figures through the SRAMs rest on their typical-only timing views and are
@@ -246,7 +223,9 @@ known besides.
   into the enable of the clock gate `u_in/u_gate_noise`, whose enable sees
   235 ps of slew from a NAND2x2 driving 22 fF over 120 um. The 1.1 ECO's
   spine clock tree runs about 7 ps later, which takes about 8 ps from this
-  path; a buffer halfway along the wire made it slower (R20).
+  path; a buffer halfway along the wire made it slower (R20), and a
+  `BUFx6f` beside the driver gave +19.2 ps in the ECO's final report and
+  +5.4 ps worst at sign-off (R21).
   Sampling `dm_noise` every cycle into a free register and gating its copy
   with the registered start of frame a cycle later would take the port off
   the gate's enable. The partition's worst path (+2.07 ps) is
@@ -260,9 +239,15 @@ known besides.
   its repairs do not see the wire load of the new logic; the setup stage on
   the extracted route makes up for it afterwards. Mending the placement
   stage would lay the ECO out again from the start.
-- The ECO's router lays new wires too close to the released clock trunk's
-  wide wires (24 nm from 120 nm wires on M5, against 72 nm), and neither its
-  report nor OpenROAD's `check_drc` on the database shows it; sign-off does.
+- The ECO's router reads the released clock trunk's wires at the default
+  width, so its sessions before the setup stage laid new wires too close to
+  the trunk (24 nm from 120 nm wires on M5, against 72 nm) without counting
+  a miss. The setup stage holds the trunk as special wires while its router
+  runs, which repairs most of them (R21: 34 of R20's 1,209 left, on M3 to
+  M6, which the held view does not count), but the held view is also
+  stricter than sign-off beside the trunk (1,323 more markers on the
+  release, which passed), so the router moves released wires that sign-off
+  accepted: nets rerouted rose from 3,735 to 5,218.
 - The block's Liberty models carry no on-chip-variation derate. Read in a
   wrapper at the partition level, they gave up to 45 ps more slack at the
   inputs than flat timing with the 5% derates (16 groups and checks, 13
