@@ -181,6 +181,12 @@ ir_sum          PASS, VDD 1.617%, VSS 1.591% (limit 3%)
 scan            PASS, 20 of 20 top chains, 3,813 flops
 ==============  ======================================================
 
+CI
+==
+
+``.ci/run`` in a fresh clone of commit ``8a77a70`` with an empty HOME
+(``env -i PATH=... HOME=$(mktemp -d) bash .ci/run``): passed in 958 s.
+
 What next
 =========
 

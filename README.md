@@ -89,7 +89,11 @@ the three. What was run:
   insertion (skew 95.9 ps at SS against 100), flat_timing (setup +3.71 ps
   at SS, hold +4.51 ps at FF across both levels), ir_sum (1.617% VDD,
   1.591% VSS) and scan (20 top chains, 3,813 flops).
-- CI (`.ci/run`): CI_README
+- CI (`.ci/run`) passed in a fresh clone with an empty HOME in 16 minutes
+  at commit `8a77a70` (the flow of R21; among its steps the ECO
+  configuration's lock, design, bench, mutants, coverage and early checks
+  on the patched copy); later commits change documents, records and pending
+  rows of checks that CI does not run.
 - The 1.1 package (`make views`) and the reading of its Liberty models
   against flat timing have not run. What is open, in order: the 34 routing
   violations (the router's held view does not count them), the goal on
