@@ -84,8 +84,8 @@ the three. What was run:
   clock-gate enable's long wire from a `BUFx6f` beside its `NAND2x2`. Its
   router took 18 rounds to 0 misses; the corner checks passed (setup
   +15.7 ps at SS, hold +4.5 ps at FF).
-- The ECO's own checks on R21's data (`make checks-readback`, 35 minutes
-  after its sign-off) all passed: latency, xcheck, floorplan_top, slvt,
+- The ECO's own checks on R21's data (`make checks-readback`, 35 minutes,
+  on its sign-off folder) all passed: latency, xcheck, floorplan_top, slvt,
   insertion (skew 95.9 ps at SS against 100), flat_timing (setup +3.71 ps
   at SS, hold +4.51 ps at FF across both levels), ir_sum (1.617% VDD,
   1.591% VSS) and scan (20 top chains, 3,813 flops).
