@@ -187,12 +187,33 @@ CI
 ``.ci/run`` in a fresh clone of commit ``8a77a70`` with an empty HOME
 (``env -i PATH=... HOME=$(mktemp -d) bash .ci/run``): passed in 958 s.
 
+A trial of the next step
+========================
+
+Not part of the flow. In ``build/readback/trial/n34`` the clean-up stage
+(``make readback-trial-clean RB_TRIAL=n34 RB_CLEAN_DROP_RULE=0``, six
+threads, 04:07 to 04:36 UTC) routed again, without the hold, the 22 signal
+nets named in the 34 violations, on a copy of the setup stage's database:
+432 router misses at first, 0 after three rounds. Sign-off's routing check
+alone (``signoff run --only routing`` of a private copy of the ECO
+configuration in the build folder that names the trial's database, 906 s):
+the M3 and M4 cases were gone, but 62 metal-spacing violations beside the
+trunk on M5 to M7 came back (the router without the hold does not see the
+trunk's width), and the Short and Rect Only of ``clock_part_repeater_3_net``
+at both partitions' clock pins came back too: a router session without the
+hold widens that net's pin stubs again. Both confirm that every router
+session of the ECO needs the hold, and that the held view needs the M3 and
+M4 cases beside the held copies, which it does not count.
+
 What next
 =========
 
-In order: the 34 routing violations (route the signal nets named in them
-again with the trunk held, in a stage of their own, or give the held
-copies' M3 and M4 shapes room for corner and end-of-line spacing); the
+In order: the 34 routing violations (the trial above shows that routing
+them again without the hold brings the trunk's misses back; with the hold
+the router must also keep the M3 and M4 corner and end-of-line spacing to
+the held copies, for instance by routing the 22 nets with those layers'
+held shapes widened by the spacing it misses, which has not been tried);
+the
 goal on nets rerouted, which is the ECO configuration's own limit and is
 left as set; the 1.1 package (``make views``) and its Liberty models
 against flat timing.

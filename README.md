@@ -96,8 +96,11 @@ the three. What was run:
   rows of checks that CI does not run.
 - The 1.1 package (`make views`) and the reading of its Liberty models
   against flat timing have not run. What is open, in order: the 34 routing
-  violations (the router's held view does not count them), the goal on
-  nets rerouted, then the package.
+  violations (the router's held view does not count them; a trial that
+  routed their 22 signal nets again without the hold cleared them but
+  brought back 62 spacing violations beside the trunk on M5 to M7 and the
+  short at the partitions' clock pins), the goal on nets rerouted, then the
+  package.
 - R19, the read-back ECO alone without the branch buffers, routed clean
   after a clean-up stage but failed its corner checks;
   `runs/records/r19_eco_route_cleanup.rst`.
