@@ -195,7 +195,7 @@ Not part of the flow. In ``build/readback/trial/n34`` the clean-up stage
 threads, 04:07 to 04:36 UTC) routed again, without the hold, the 22 signal
 nets named in the 34 violations, on a copy of the setup stage's database:
 432 router misses at first, 0 after three rounds. Sign-off's routing check
-alone (``signoff run --only routing`` of a private copy of the ECO
+alone (excerpt ``r21_trial_routing.txt``; ``signoff run --only routing`` of a private copy of the ECO
 configuration in the build folder that names the trial's database, 906 s):
 the M3 and M4 cases were gone, but 62 metal-spacing violations beside the
 trunk on M5 to M7 came back (the router without the hold does not see the
