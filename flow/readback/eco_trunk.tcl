@@ -2,32 +2,33 @@
 # eco_trunk.tcl : the ECO's route repaired against the released clock trunk
 # ============================================================================
 # Environment: ECO_TRUNK_IN and ECO_TRUNK_OUT (databases in RESULTS_DIR),
-# ECO_RESTORE_TCL (released wires of every routed net with a non-default
-# rule, from trunk_nets.py and restore_wires.py), ECO_HOLD_TRUNKS (the
-# procedures of hold_trunks.tcl, for rb_restore_wires), ECO_TRUNK_VIEW (the
-# procedures of trunk_view.tcl), ECO_FREE_PINS (pins whose nets lose their
-# wires first; the router's DRT-1231 adds to it), ECO_ROUTE_END_ITER,
-# ECO_REPORT. The router's misses go to REPORTS_DIR/5_trunk_drc.rpt.
+# ECO_TRUNK_REROUTE (trunk nets to route again from scratch, one a line),
+# ECO_TRUNK_VIEW (the procedures of trunk_view.tcl), ECO_FREE_PINS (pins
+# whose nets lose their wires first; the router's DRT-1231 adds to it),
+# ECO_ROUTE_END_ITER, ECO_REPORT. The router's misses go to
+# REPORTS_DIR/5_trunk_drc.rpt.
 #
 # R21's sign-off of the ECO found 34 routing violations, each between a net
-# of the clock trunk's rule and another net: corner spacing and end-of-line
+# of the clock trunk's rule and another net: corner-spacing and end-of-line
 # rules on M3 and M4 that the setup stage's router did not check against the
 # trunk it held as special wires, spacing on M5 to a new net, and two
 # spacing misses between trunk nets that earlier router sessions had routed
 # again. Here:
 #
-# - every routed net with the trunk's rule gets its released wires back
-#   (the trunk's nets have the released pins and cells), and its rule where
-#   an earlier clean-up session dropped it: the trunk is the release's, which
-#   sign-off passed;
-# - the router runs with the trunk fixed at its true width as a plain net
-#   (trunk_view.tcl), so that it checks every rule of the other nets against
-#   it and moves only those. No cell changes, and no net loses its wires
-#   here but those of ECO_FREE_PINS.
+# - the trunk nets of ECO_TRUNK_REROUTE lose their wires and get guides
+#   along them (theirs went with the setup stage's hold), and the router
+#   routes them with their rule;
+# - the router runs with every other routed trunk net fixed at its true
+#   width as a plain net (trunk_view.tcl), so that it checks every rule of
+#   the other nets against it and moves only those. No cell changes.
+#
+# A first version restored the released wires of all 212 trunk nets; seven
+# of them, which the ECO had routed again, then lay across 275 pairs of
+# nets that the ECO had routed since, in the rotator's crowded area, and the
+# router stalled at 70 misses in its seventh round (R22).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_TRUNK_IN) [file rootname $::env(ECO_TRUNK_IN)].sdc
-source $::env(ECO_HOLD_TRUNKS)
 source $::env(ECO_TRUNK_VIEW)
 
 set block [ord::get_db_block]
@@ -38,29 +39,73 @@ proc note {text} {
     utl::info FLW 960 $text
 }
 
-# The trunk's rule back on nets that lost it. The block has one
-# non-default rule, the trunk's.
-set rules [$block getNonDefaultRules]
-if {[llength $rules] != 1} {
-    utl::error FLW 961 "The block has [llength $rules] non-default rules; the trunk stage expects the trunk's alone."
+# A net that loses its wires here needs guides for the router, and the
+# trunk's nets lost theirs in the setup stage's hold. Each gets guides along
+# its old wires: every wire shape's box widened to the global-route cells
+# it touches and one cell more on each side, on its layer, and every via's
+# box so on both of its layers.
+set gcell_x [[$block getGCellGrid] getGridX]
+set gcell_y [[$block getGCellGrid] getGridY]
+set step_x [expr {[lindex $gcell_x 1] - [lindex $gcell_x 0]}]
+set step_y [expr {[lindex $gcell_y 1] - [lindex $gcell_y 0]}]
+set die [$block getDieArea]
+proc guide_box {box} {
+    set x0 [expr {max([$::die xMin], (int(floor([$box xMin] / double($::step_x))) - 1) * $::step_x)}]
+    set y0 [expr {max([$::die yMin], (int(floor([$box yMin] / double($::step_y))) - 1) * $::step_y)}]
+    set x1 [expr {min([$::die xMax], (int(ceil([$box xMax] / double($::step_x))) + 1) * $::step_x)}]
+    set y1 [expr {min([$::die yMax], (int(ceil([$box yMax] / double($::step_y))) + 1) * $::step_y)}]
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    return $rect
 }
-set rule [lindex $rules 0]
-set ::rb_restore [dict create]
-source $::env(ECO_RESTORE_TCL)
-set regained 0
-dict for {name paths} $::rb_restore {
+proc wire_guides {net} {
+    set count 0
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $item]} {
+            set shape [$item cget -shape]
+            set rect [guide_box [$shape getBox]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set bottom [$via getBottomLayer]
+                set top [$via getTopLayer]
+                odb::dbGuide_create $net $bottom $top $rect 0
+                odb::dbGuide_create $net $top $top $rect 0
+                incr count 2
+            } else {
+                set layer [$shape getTechLayer]
+                odb::dbGuide_create $net $layer $layer $rect 0
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+set reroute {}
+set stream [open $::env(ECO_TRUNK_REROUTE) r]
+foreach line [split [read $stream] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} { lappend reroute $line }
+}
+close $stream
+foreach name $reroute {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        utl::error FLW 962 "Net $name of the released trunk is not in the database."
+        utl::error FLW 961 "Trunk net $name of the reroute list is not in the database."
     }
-    if {[$net getNonDefaultRule] eq "NULL"} {
-        $net setNonDefaultRule $rule
-        note "net $name gets the rule [$rule getName] back"
-        incr regained
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+        utl::error FLW 962 "Trunk net $name has no rule or no wires; the trunk stage expects both."
     }
+    $net clearGuides
+    set guides [wire_guides $net]
+    odb::dbWire_destroy [$net getWire]
+    note "trunk net $name loses its wires and is routed again with its rule, $guides guides along its old wires"
 }
-rb_restore_wires $block $::env(ECO_RESTORE_TCL)
-note "trunk: [dict size $::rb_restore] nets with the released wires, $regained of them with the rule back"
 
 # Released pins that lost their access point in an earlier attempt of this
 # stage (DRT-1231): their nets lose their wires.
@@ -84,7 +129,6 @@ foreach pin $free_pins {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     note "net [$net getName] of pin $pin loses its wires"
 }
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_trunk_drc.rpt -verbose 1 \
     -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
 if {[info exists ::env(dbProcessNode)] && $::env(dbProcessNode) ne ""} {

@@ -278,15 +278,15 @@ $(RB_ECO_RESULTS)/5_4_readback_setup.odb: $(RB_ECO_RESULTS)/5_4_readback_hold.od
 	test -f $(RB_ECO_REPORTS)/5_setup_drc.rpt
 	test -s $@
 
-# The released clock trunk back, and the route repaired against it
-# (eco_trunk.tcl): every routed net of the trunk's rule gets its released
-# wires (trunk_nets.py lists them from the released top's DEF, and
-# restore_wires.py writes them), and the router runs with the trunk as a
-# fixed plain net at its true width (trunk_view.tcl), which makes it check
-# the corner-spacing and end-of-line rules on M3 and M4 that the setup
-# stage's held trunk left out (R21: 30 of sign-off's 34 routing
-# violations), and move only the other nets. A released pin without an
-# access point stops the router as in the stages before; its pin goes to
+# The route repaired against the clock trunk (eco_trunk.tcl): the router
+# runs with every routed net of the trunk's rule fixed at its true width as
+# a plain net (trunk_view.tcl), which makes it check the corner-spacing and
+# end-of-line rules on M3 and M4 that the setup stage's held trunk left out
+# (R21: 30 of sign-off's 34 routing violations), and move only the other
+# nets. The trunk nets of flow/readback/trunk_reroute.txt, which earlier
+# sessions had routed against the trunk at its default width, are routed
+# again from scratch with their rule. A released pin without an access
+# point stops the router as in the stages before; its pin goes to
 # trunk_pins.txt, at most four attempts; the list starts from
 # flow/readback/trunk_pins.txt. The router's misses left are in
 # 5_trunk_drc.rpt. Its rounds end before the 23rd, the first whose rip-up
@@ -294,22 +294,16 @@ $(RB_ECO_RESULTS)/5_4_readback_setup.odb: $(RB_ECO_RESULTS)/5_4_readback_hold.od
 RB_TRUNK_END_ITER := 20
 
 $(RB_STAMPS)/trunk: FORCE
-	@$(STAMP) $@ flow/readback/eco_trunk.tcl flow/readback/trunk_view.tcl flow/readback/hold_trunks.tcl \
-	    flow/readback/trunk_nets.py flow/readback/restore_wires.py flow/readback/trunk_pins.txt \
-	    "end_iter=$(RB_TRUNK_END_ITER)" "eco_threads=$(RB_THREADS)" $(TOP_SETTINGS)
+	@$(STAMP) $@ flow/readback/eco_trunk.tcl flow/readback/trunk_view.tcl flow/readback/trunk_reroute.txt \
+	    flow/readback/trunk_pins.txt "end_iter=$(RB_TRUNK_END_ITER)" "eco_threads=$(RB_THREADS)" $(TOP_SETTINGS)
 
-$(RB_ECO_RESULTS)/5_4_readback_trunk.odb: $(RB_ECO_RESULTS)/5_4_readback_setup.odb $(RB_STAMPS)/trunk \
-                                         $(TOP_FINAL)/6_final.odb
-	rm -f $@ $(RB_ECO_REPORTS)/5_trunk_drc.rpt $(RB_ECO_RESULTS)/trunk_nets.txt $(RB_ECO_RESULTS)/trunk_wires.tcl
-	test -s $(TOP_FINAL)/6_final.def
-	python3 flow/readback/trunk_nets.py $(TOP_FINAL)/6_final.def $(RB_ECO_RESULTS)/trunk_nets.txt
-	python3 flow/readback/restore_wires.py $(TOP_FINAL)/6_final.def $(RB_ECO_RESULTS)/trunk_nets.txt \
-	    $(RB_ECO_RESULTS)/trunk_wires.tcl
+$(RB_ECO_RESULTS)/5_4_readback_trunk.odb: $(RB_ECO_RESULTS)/5_4_readback_setup.odb $(RB_STAMPS)/trunk
+	rm -f $@ $(RB_ECO_REPORTS)/5_trunk_drc.rpt
 	cp flow/readback/trunk_pins.txt $(RB_ECO_RESULTS)/trunk_pins.txt
 	for attempt in 1 2 3 4; do \
 	    pins=$$(wc -l < $(RB_ECO_RESULTS)/trunk_pins.txt); \
 	    ECO_TRUNK_IN=5_4_readback_setup.odb ECO_TRUNK_OUT=5_4_readback_trunk.odb \
-	    ECO_RESTORE_TCL=$(RB_ECO_RESULTS)/trunk_wires.tcl ECO_HOLD_TRUNKS=$(ROOT)/flow/readback/hold_trunks.tcl \
+	    ECO_TRUNK_REROUTE=$(ROOT)/flow/readback/trunk_reroute.txt \
 	    ECO_TRUNK_VIEW=$(ROOT)/flow/readback/trunk_view.tcl ECO_FREE_PINS=$(RB_ECO_RESULTS)/trunk_pins.txt \
 	    ECO_ROUTE_END_ITER=$(RB_TRUNK_END_ITER) ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
 	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_trunk.tcl RUN_LOG_NAME_STEM=5_6_readback_trunk \
