@@ -3,7 +3,8 @@
 # ============================================================================
 # Environment: ECO_TRUNK_IN and ECO_TRUNK_OUT (databases in RESULTS_DIR),
 # ECO_TRUNK_REROUTE (trunk nets to route again from scratch, one a line),
-# ECO_TRUNK_VIEW (the procedures of trunk_view.tcl), ECO_FREE_PINS (pins
+# ECO_TRUNK_VIEW (the procedures of trunk_view.tcl), ECO_TRUNK_VIEW_TYPE
+# (FIXED or ROUTED, the view's first path), ECO_FREE_PINS (pins
 # whose nets lose their wires first; the router's DRT-1231 adds to it),
 # ECO_ROUTE_END_ITER, ECO_REPORT. The router's misses go to
 # REPORTS_DIR/5_trunk_drc.rpt.
@@ -18,14 +19,16 @@
 # - the trunk nets of ECO_TRUNK_REROUTE lose their wires and get guides
 #   along them (theirs went with the setup stage's hold), and the router
 #   routes them with their rule;
-# - the router runs with every other routed trunk net fixed at its true
-#   width as a plain net (trunk_view.tcl), so that it checks every rule of
-#   the other nets against it and moves only those. No cell changes.
+# - the router runs with every other routed trunk net at its true width as
+#   a plain net (trunk_view.tcl, ECO_TRUNK_VIEW_TYPE), so that it checks the
+#   other nets' rules against it and moves only those. No cell changes.
 #
 # A first version restored the released wires of all 212 trunk nets; seven
 # of them, which the ECO had routed again, then lay across 275 pairs of
 # nets that the ECO had routed since, in the rotator's crowded area, and the
-# router stalled at 70 misses in its seventh round (R22).
+# router stalled at 70 misses in its seventh round (R22). With the view's
+# nets FIXED, the router routed to 0 misses but left 12 corner-spacing
+# places on M3 and one on M4 that sign-off still found (R22).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_TRUNK_IN) [file rootname $::env(ECO_TRUNK_IN)].sdc
@@ -144,7 +147,7 @@ if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)] && $::env(VIA_IN_PIN_MAX_LAYER) ne
 # A released pin that loses its access point stops the router (DRT-1231)
 # before it writes anything: the pins it named go to ECO_FREE_PINS and the
 # session ends with code 3 for make to start the next attempt.
-rb_view_trunks $block
+rb_view_trunks $block $::env(ECO_TRUNK_VIEW_TYPE)
 set log_file [file join $::env(LOG_DIR) 5_6_readback_trunk.log]
 set log_start [expr {[file exists $log_file] ? [file size $log_file] : 0}]
 if {[catch {detailed_route {*}$route_args} message]} {

@@ -279,23 +279,25 @@ $(RB_ECO_RESULTS)/5_4_readback_setup.odb: $(RB_ECO_RESULTS)/5_4_readback_hold.od
 	test -s $@
 
 # The route repaired against the clock trunk (eco_trunk.tcl): the router
-# runs with every routed net of the trunk's rule fixed at its true width as
-# a plain net (trunk_view.tcl), which makes it check the corner-spacing and
+# runs with every routed net of the trunk's rule at its true width as a
+# plain net (trunk_view.tcl), which makes it check the corner-spacing and
 # end-of-line rules on M3 and M4 that the setup stage's held trunk left out
 # (R21: 30 of sign-off's 34 routing violations), and move only the other
-# nets. The trunk nets of flow/readback/trunk_reroute.txt, which earlier
-# sessions had routed against the trunk at its default width, are routed
-# again from scratch with their rule. A released pin without an access
-# point stops the router as in the stages before; its pin goes to
-# trunk_pins.txt, at most four attempts; the list starts from
-# flow/readback/trunk_pins.txt. The router's misses left are in
-# 5_trunk_drc.rpt. Its rounds end before the 23rd, the first whose rip-up
-# would take fixed nets too.
-RB_TRUNK_END_ITER := 20
+# nets. The view's nets are ROUTED, not FIXED: as fixed nets the router
+# left 13 of those places unchecked (R22). The trunk nets of
+# flow/readback/trunk_reroute.txt, which earlier sessions had routed
+# against the trunk at its default width, are routed again from scratch
+# with their rule. A released pin without an access point stops the router
+# as in the stages before; its pin goes to trunk_pins.txt, at most four
+# attempts; the list starts from flow/readback/trunk_pins.txt. The router's
+# misses left are in 5_trunk_drc.rpt. Its rounds end before the 17th, the
+# first after the third that rips up nets without guides (the trunk's).
+RB_TRUNK_VIEW_TYPE := ROUTED
+RB_TRUNK_END_ITER  := 16
 
 $(RB_STAMPS)/trunk: FORCE
 	@$(STAMP) $@ flow/readback/eco_trunk.tcl flow/readback/trunk_view.tcl flow/readback/trunk_reroute.txt \
-	    flow/readback/trunk_pins.txt "end_iter=$(RB_TRUNK_END_ITER)" "eco_threads=$(RB_THREADS)" $(TOP_SETTINGS)
+	    flow/readback/trunk_pins.txt "end_iter=$(RB_TRUNK_END_ITER)" "view=$(RB_TRUNK_VIEW_TYPE)" "eco_threads=$(RB_THREADS)" $(TOP_SETTINGS)
 
 $(RB_ECO_RESULTS)/5_4_readback_trunk.odb: $(RB_ECO_RESULTS)/5_4_readback_setup.odb $(RB_STAMPS)/trunk
 	rm -f $@ $(RB_ECO_REPORTS)/5_trunk_drc.rpt
@@ -304,7 +306,8 @@ $(RB_ECO_RESULTS)/5_4_readback_trunk.odb: $(RB_ECO_RESULTS)/5_4_readback_setup.o
 	    pins=$$(wc -l < $(RB_ECO_RESULTS)/trunk_pins.txt); \
 	    ECO_TRUNK_IN=5_4_readback_setup.odb ECO_TRUNK_OUT=5_4_readback_trunk.odb \
 	    ECO_TRUNK_REROUTE=$(ROOT)/flow/readback/trunk_reroute.txt \
-	    ECO_TRUNK_VIEW=$(ROOT)/flow/readback/trunk_view.tcl ECO_FREE_PINS=$(RB_ECO_RESULTS)/trunk_pins.txt \
+	    ECO_TRUNK_VIEW=$(ROOT)/flow/readback/trunk_view.tcl ECO_TRUNK_VIEW_TYPE=$(RB_TRUNK_VIEW_TYPE) \
+	    ECO_FREE_PINS=$(RB_ECO_RESULTS)/trunk_pins.txt \
 	    ECO_ROUTE_END_ITER=$(RB_TRUNK_END_ITER) ECO_REPORT=$(RB_ECO_REPORTS)/eco.rpt \
 	    $(RB_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/readback/eco_trunk.tcl RUN_LOG_NAME_STEM=5_6_readback_trunk \
 	        && break; \

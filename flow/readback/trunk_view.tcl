@@ -1,6 +1,6 @@
 # ============================================================================
-# trunk_view.tcl : the clock trunk as a fixed plain net at its true width
-#                  while the ECO's trunk stage routes
+# trunk_view.tcl : the clock trunk as a plain net at its true width while
+#                  the ECO's trunk stage routes
 # ============================================================================
 # Sourced by eco_trunk.tcl. The router reads a routed net's wires at the
 # layers' default width whatever the net's rule, so it takes the trunk's
@@ -10,14 +10,23 @@
 # M4 unchecked between the held wires and the router's own: R21's sign-off
 # found 30 such places and 4 spacing misses on M5 and M6 there.
 #
-# rb_view_trunks, before detailed_route: every routed net with a
+# rb_view_trunks TYPE, before detailed_route: every routed net with a
 # non-default rule stays a plain net, and gets for the session a wire that
 # starts with one patch (a rectangle of the net's own) for each of its
 # shapes that is wider than the layer's default, then its own paths. The
-# first path is of type FIXED, which makes the router take the whole net as
-# fixed: it neither rips it up nor reroutes it, and checks every rule of
-# the other nets against its shapes, the patches at their true width among
-# them. The net's own wire is detached for the session.
+# router reads a patch at its true size. The first path's TYPE decides how
+# the router takes the net:
+#
+# - FIXED: the router never rips the net up. R22 found that its rounds then
+#   leave the corner-spacing rule on M3 and M4 between the fixed net and
+#   the others unchecked (12 of R21's places stayed at sign-off).
+# - ROUTED: the net is checked as any other. The trunk's nets have no
+#   global-route guides (the setup stage's hold cleared them), and the
+#   router rips up no net without guides in its repair rounds, nor a net
+#   with wires in its first three; its 17th and 23rd rounds would, and the
+#   stage ends before them.
+#
+# The net's own wire is detached for the session.
 # rb_unview_trunks, after detailed_route: each session wire is compared,
 # shape by shape, with what it was before the router, and deleted; the
 # net's own wire is attached again. A session wire that the router changed
@@ -49,7 +58,10 @@ proc rb_wire_shapes {wire} {
     return [lsort $shapes]
 }
 
-proc rb_view_trunks {block} {
+proc rb_view_trunks {block type} {
+    if {$type ni {FIXED ROUTED}} {
+        utl::error FLW 974 "Trunk view type $type is neither FIXED nor ROUTED."
+    }
     set ::rb_viewed {}
     set patches 0
     foreach net [$block getNets] {
@@ -77,8 +89,8 @@ proc rb_view_trunks {block} {
         if {$first eq ""} {
             utl::error FLW 970 "Net [$net getName] has a wire without wire shapes; the trunk cannot be viewed."
         }
-        # A net without a wide shape still needs a first path of type
-        # FIXED: a patch over one of its own wires.
+        # A net without a wide shape still gets a first path of the type:
+        # a patch over one of its own wires.
         if {$wide eq ""} { set wide [list $first] }
         $wire detach
         set session [odb::dbWire_create $net]
@@ -88,7 +100,7 @@ proc rb_view_trunks {block} {
             lassign $rect layer x0 y0 x1 y1
             set cx [expr {($x0 + $x1) / 2}]
             set cy [expr {($y0 + $y1) / 2}]
-            $encoder newPath $layer FIXED
+            $encoder newPath $layer $type
             $encoder addPoint $cx $cy
             $encoder addRect [expr {$x0 - $cx}] [expr {$y0 - $cy}] [expr {$x1 - $cx}] [expr {$y1 - $cy}]
             incr patches
@@ -97,7 +109,7 @@ proc rb_view_trunks {block} {
         $session append $wire
         lappend ::rb_viewed [list $net $wire $session [rb_wire_shapes $session]]
     }
-    utl::info FLW 971 "trunk viewed: [llength $::rb_viewed] nets with a non-default rule fixed, $patches patches at true width"
+    utl::info FLW 971 "trunk viewed: [llength $::rb_viewed] nets with a non-default rule, first path $type, $patches patches at true width"
     return [llength $::rb_viewed]
 }
 
@@ -115,7 +127,7 @@ proc rb_unview_trunks {} {
     set count [llength $::rb_viewed]
     set ::rb_viewed {}
     if {$changed ne ""} {
-        utl::error FLW 972 "The router changed [llength $changed] fixed trunk nets: [lrange $changed 0 9]"
+        utl::error FLW 972 "The router changed [llength $changed] trunk nets of the view: [lrange $changed 0 9]"
     }
     utl::info FLW 973 "trunk unviewed: $count nets get their own wires back, none changed by the router"
 }
