@@ -244,3 +244,13 @@ figure that the stage does not give.
      - 34 (sign-off routing)
      - 31,265 (spine, final)
      - records/r21_trunk_eco.rst
+   * - R22
+     - ruyigi_ilv release 1.1 ECO
+     - trunk stage after R21's setup stage: router with the trunk's nets as fixed plain nets with patches at true width, two trunk nets of R21's trunk-to-trunk pairs routed again (restoring all 212 released trunk nets instead stalled at 70 misses, stopped); 0 router misses in six rounds, corner checks pass, final database and GDS; sign-off OPEN: routing 15 violations (from 34), drc 11 markers, nets rerouted 5,224 of 2,900, 27 checks pass
+     - +6.4 (sign-off)
+     - \-
+     - +4.5 (sign-off)
+     - \-
+     - 15 (sign-off routing)
+     - 31,265 (spine, final)
+     - records/r22_trunk_view.rst

@@ -35,7 +35,7 @@ ruyigi_ilv_readback,exceptions,1
 ruyigi_ilv_readback,hold_slack_ns,0.004508
 ruyigi_ilv_readback,period_ns,0.914
 ruyigi_ilv_readback,power_mw,339.098
-ruyigi_ilv_readback,setup_slack_ns,0.005415
+ruyigi_ilv_readback,setup_slack_ns,0.00643
 ruyigi_ilv_readback,synth_cells,24153
 ruyigi_ilv_readback,timed_endpoints,23442
 ruyigi_ilv_readback,wire_length_um,508317

@@ -2,7 +2,7 @@
 # eco_trunk.tcl : the ECO's route repaired against the released clock trunk
 # ============================================================================
 # Environment: ECO_TRUNK_IN and ECO_TRUNK_OUT (databases in RESULTS_DIR),
-# ECO_TRUNK_REROUTE (trunk nets to route again from scratch, one a line),
+# ECO_TRUNK_REROUTE (nets to route again from scratch, one a line),
 # ECO_TRUNK_VIEW (the procedures of trunk_view.tcl), ECO_TRUNK_VIEW_TYPE
 # (FIXED or ROUTED, the view's first path), ECO_FREE_PINS (pins
 # whose nets lose their wires first; the router's DRT-1231 adds to it),
@@ -16,9 +16,10 @@
 # spacing misses between trunk nets that earlier router sessions had routed
 # again. Here:
 #
-# - the trunk nets of ECO_TRUNK_REROUTE lose their wires and get guides
-#   along them (theirs went with the setup stage's hold), and the router
-#   routes them with their rule;
+# - the nets of ECO_TRUNK_REROUTE lose their wires and are routed again:
+#   two trunk nets, with their rule and with guides along their old wires
+#   (theirs went with the setup stage's hold), and the signal nets of the
+#   corner-spacing places that no router session counted;
 # - the router runs with every other routed trunk net at its true width as
 #   a plain net (trunk_view.tcl, ECO_TRUNK_VIEW_TYPE), so that it checks the
 #   other nets' rules against it and moves only those. No cell changes.
@@ -28,7 +29,8 @@
 # nets that the ECO had routed since, in the rotator's crowded area, and the
 # router stalled at 70 misses in its seventh round (R22). With the view's
 # nets FIXED, the router routed to 0 misses but left 12 corner-spacing
-# places on M3 and one on M4 that sign-off still found (R22).
+# places on M3 and one on M4 that sign-off still found (R22); the view's
+# nets are now ROUTED, and those places' signal nets are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_TRUNK_IN) [file rootname $::env(ECO_TRUNK_IN)].sdc
@@ -43,7 +45,7 @@ proc note {text} {
 }
 
 # A net that loses its wires here needs guides for the router, and the
-# trunk's nets lost theirs in the setup stage's hold. Each gets guides along
+# trunk's nets lost theirs in the setup stage's hold. Such a net gets guides along
 # its old wires: every wire shape's box widened to the global-route cells
 # it touches and one cell more on each side, on its layer, and every via's
 # box so on both of its layers.
@@ -99,15 +101,20 @@ close $stream
 foreach name $reroute {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        utl::error FLW 961 "Trunk net $name of the reroute list is not in the database."
+        utl::error FLW 961 "Net $name of the reroute list is not in the database."
     }
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
-        utl::error FLW 962 "Trunk net $name has no rule or no wires; the trunk stage expects both."
+    if {[$net getWire] eq "NULL"} {
+        utl::error FLW 962 "Net $name of the reroute list has no wires."
     }
-    $net clearGuides
-    set guides [wire_guides $net]
+    set guides [llength [$net getGuides]]
+    set kind "its own guides"
+    if {$guides == 0} {
+        set guides [wire_guides $net]
+        set kind "guides along its old wires"
+    }
     odb::dbWire_destroy [$net getWire]
-    note "trunk net $name loses its wires and is routed again with its rule, $guides guides along its old wires"
+    set rule [expr {[$net getNonDefaultRule] eq "NULL" ? "" : " with its rule"}]
+    note "net $name loses its wires and is routed again$rule, $guides $kind"
 }
 
 # Released pins that lost their access point in an earlier attempt of this

@@ -284,10 +284,10 @@ $(RB_ECO_RESULTS)/5_4_readback_setup.odb: $(RB_ECO_RESULTS)/5_4_readback_hold.od
 # end-of-line rules on M3 and M4 that the setup stage's held trunk left out
 # (R21: 30 of sign-off's 34 routing violations), and move only the other
 # nets. The view's nets are ROUTED, not FIXED: as fixed nets the router
-# left 13 of those places unchecked (R22). The trunk nets of
-# flow/readback/trunk_reroute.txt, which earlier sessions had routed
-# against the trunk at its default width, are routed again from scratch
-# with their rule. A released pin without an access point stops the router
+# left 13 of those places unchecked (R22). The nets of
+# flow/readback/trunk_reroute.txt are routed again from scratch: two trunk
+# nets that earlier sessions had routed against the trunk at its default
+# width, with their rule, and the signal nets of those 13 places. A released pin without an access point stops the router
 # as in the stages before; its pin goes to trunk_pins.txt, at most four
 # attempts; the list starts from flow/readback/trunk_pins.txt. The router's
 # misses left are in 5_trunk_drc.rpt. Its rounds end before the 17th, the

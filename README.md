@@ -37,20 +37,20 @@ copy in `build/readback/src`, and both changes are laid out in one ECO of
 the released top's final database (`make top-eco-readback`).
 
 **Status at the commit of this text: not signed off.** Sign-off of the
-ECO's final database (R21, `runs/records/r21_trunk_eco.rst`, excerpt
-`runs/records/r21_signoff.txt`) passed 27 checks and failed two:
+ECO's final database (R22, made by the flow of commit `6168ebd`;
+`runs/records/r22_trunk_view.rst`, excerpt `runs/records/r22_signoff.txt`)
+gave SIGNOFF OPEN: 27 checks passed, and
+three are open on their rows of `signoff/pending`:
 
-- routing: 34 violations, from R20's 1,209, each between a clock net of
-  the released trunk's non-default rule and another net (corner spacing on
-  M3 and M4, end-of-line rules on M4, four metal-spacing ones on M5 and
-  M6);
-- drc: 19 markers (M3 corner-to-corner, M4 spacing) in the deck's sampled
-  windows, at the same places;
-- open: nets rerouted 5,218 against the ECO's goal of 2,900 (R20: 3,735).
+- routing: 15 violations (R21: 34), each between a clock net of the
+  released trunk's non-default rule and another net: 12 corner-spacing
+  places on M3 and 1 on M4, and M5 and M6 spacing between two trunk nets;
+- drc: 11 M3 corner-to-corner markers in the deck's sampled windows, at
+  the M3 places;
+- goals: nets rerouted 5,224 against the ECO's goal of 2,900.
 
-Setup +5.4 ps and hold +4.5 ps at sign-off, every mode and corner; equiv,
-gatesim, lvs, frozen, slack, ir and the rest pass. `signoff/pending` lists
-the three. What was run:
+Setup +6.4 ps and hold +4.5 ps at sign-off, every mode and corner; equiv,
+gatesim, lvs, frozen, slack, ir and the rest pass. What was run:
 
 - The patched RTL passes all twelve bench runs of the ECO configuration,
   in R21's sign-off as in R20's: coverage 100% of 313 lines and 86
@@ -84,23 +84,36 @@ the three. What was run:
   clock-gate enable's long wire from a `BUFx6f` beside its `NAND2x2`. Its
   router took 18 rounds to 0 misses; the corner checks passed (setup
   +15.7 ps at SS, hold +4.5 ps at FF).
-- The ECO's own checks on R21's data (`make checks-readback`, 35 minutes,
-  on its sign-off folder) all passed: latency, xcheck, floorplan_top, slvt,
-  insertion (skew 95.9 ps at SS against 100), flat_timing (setup +3.71 ps
-  at SS, hold +4.51 ps at FF across both levels), ir_sum (1.617% VDD,
-  1.591% VSS) and scan (20 top chains, 3,813 flops).
-- CI (`.ci/run`) passed in a fresh clone with an empty HOME in 16 minutes
-  at commit `8a77a70` (the flow of R21; among its steps the ECO
+- R22 added a trunk stage after the setup stage
+  (`flow/readback/eco_trunk.tcl`, `trunk_view.tcl`): the router runs with
+  every routed net of the trunk's rule as a plain net whose wire starts
+  with patches at the true width of its 120 nm and 160 nm shapes (the
+  router reads a routed path at the default width but a patch at its own
+  size), and routes again, with their rule, the two trunk nets of R21's
+  trunk-to-trunk pairs (`trunk_reroute.txt`). Restoring all 212 released
+  trunk nets instead stalled the router at 70 misses in the rotator's
+  crowded area (stopped). The kept stage routed to 0 misses in six rounds;
+  corner checks passed (setup +15.8 ps at SS, hold +4.5 ps at FF,
+  `runs/records/r22_eco_check.txt`). Sign-off then found 15 of R21's 34
+  places left: the router's rounds did not count the M3 and M4 corner
+  spacing beside the trunk's nets while they were fixed.
+- The ECO's own checks (`make checks-readback`) last ran on R21's data and
+  all passed: latency, xcheck, floorplan_top, slvt, insertion (skew
+  95.9 ps at SS against 100), flat_timing (setup +3.71 ps at SS, hold
+  +4.51 ps at FF across both levels), ir_sum (1.617% VDD, 1.591% VSS) and
+  scan (20 top chains, 3,813 flops). They have not run on R22's data.
+- CI (`.ci/run`) passed in a fresh clone with an empty HOME in 27 minutes
+  at commit `6168ebd` (the flow of R22; among its steps the ECO
   configuration's lock, design, bench, mutants, coverage and early checks
-  on the patched copy); later commits change documents, records and pending
-  rows of checks that CI does not run.
+  on the patched copy); later commits change the trunk stage, documents,
+  records and pending rows, none of which CI runs.
 - The 1.1 package (`make views`) and the reading of its Liberty models
-  against flat timing have not run. What is open, in order: the 34 routing
-  violations (the router's held view does not count them; a trial that
-  routed their 22 signal nets again without the hold cleared them but
-  brought back 62 spacing violations beside the trunk on M5 to M7 and the
-  short at the partitions' clock pins), the goal on nets rerouted, then the
-  package.
+  against flat timing have not run. What is open, in order: the 15
+  routing violations, the goal on nets rerouted, then the package. The
+  trunk stage at this commit is already the next attempt (R23, not yet
+  signed off): the trunk's view as routed nets rather than fixed ones, and
+  the signal net of each corner-spacing place routed again from scratch,
+  as R21's trial n34 did without the view.
 - R19, the read-back ECO alone without the branch buffers, routed clean
   after a clean-up stage but failed its corner checks;
   `runs/records/r19_eco_route_cleanup.rst`.
@@ -250,11 +263,15 @@ known besides.
   width, so its sessions before the setup stage laid new wires too close to
   the trunk (24 nm from 120 nm wires on M5, against 72 nm) without counting
   a miss. The setup stage holds the trunk as special wires while its router
-  runs, which repairs most of them (R21: 34 of R20's 1,209 left, on M3 to
-  M6, which the held view does not count), but the held view is also
-  stricter than sign-off beside the trunk (1,323 more markers on the
-  release, which passed), so the router moves released wires that sign-off
-  accepted: nets rerouted rose from 3,735 to 5,218.
+  runs, which repairs most of them (R21: 34 of R20's 1,209 left), but the
+  held view is also stricter than sign-off beside the trunk (1,323 more
+  markers on the release, which passed), so the router moves released wires
+  that sign-off accepted: nets rerouted rose from 3,735 to 5,218. The trunk
+  stage after it gives the router the trunk's true width as patches of a
+  plain net; with that net fixed, the router's rounds still did not count
+  13 corner-spacing places on M3 and M4, nor the spacing between two trunk
+  nets (R22), where OpenROAD's stand-alone check on the same view counts
+  them.
 - The block's Liberty models carry no on-chip-variation derate. Read in a
   wrapper at the partition level, they gave up to 45 ps more slack at the
   inputs than flat timing with the 5% derates (16 groups and checks, 13
