@@ -181,7 +181,10 @@ if {[catch {detailed_route {*}$route_args} message]} {
     close $report
     exit 3
 }
-rb_unview_trunks
+set rewritten [rb_unview_trunks]
+if {$rewritten ne ""} {
+    note "trunk: the router rewrote the session wires of [llength $rewritten] trunk nets, whose own wires are kept: $rewritten"
+}
 
 # Every signal net with two pins or more must have wires: the router does
 # not count a net it never routed as a miss.

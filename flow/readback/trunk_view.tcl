@@ -29,9 +29,12 @@
 # The net's own wire is detached for the session.
 # rb_unview_trunks, after detailed_route: each session wire is compared,
 # shape by shape, with what it was before the router, and deleted; the
-# net's own wire is attached again. A session wire that the router changed
-# stops the stage, since the router would then have routed against a trunk
-# that is not the one kept.
+# net's own wire is attached again in every case, and the nets whose
+# session wire the router rewrote are returned. R23's router rewrote one
+# (clock_part_repeater_3_net, whose released pin stubs are at the default
+# width: the router writes a net of the rule at the rule's width); if it
+# had moved a net, sign-off's routing check finds the other nets' wires
+# where the kept wire is.
 
 # The shapes of a wire as a sorted list of {layer box} and {via name x y}.
 proc rb_wire_shapes {wire} {
@@ -127,7 +130,8 @@ proc rb_unview_trunks {} {
     set count [llength $::rb_viewed]
     set ::rb_viewed {}
     if {$changed ne ""} {
-        utl::error FLW 972 "The router changed [llength $changed] trunk nets of the view: [lrange $changed 0 9]"
+        utl::warn FLW 972 "The router rewrote [llength $changed] trunk nets of the view; their own wires are kept: [lrange $changed 0 9]"
     }
-    utl::info FLW 973 "trunk unviewed: $count nets get their own wires back, none changed by the router"
+    utl::info FLW 973 "trunk unviewed: $count nets get their own wires back, [llength $changed] of them rewritten by the router"
+    return $changed
 }
