@@ -254,3 +254,13 @@ figure that the stage does not give.
      - 15 (sign-off routing)
      - 31,265 (spine, final)
      - records/r22_trunk_view.rst
+   * - R23
+     - ruyigi_ilv release 1.1 ECO
+     - trunk stage again with the trunk's view nets routed (not fixed, no guides, rounds end at 16) and the signal nets of R22's 13 corner-spacing places routed again from scratch: 0 router misses in six rounds (one trunk net's session wire rewritten, its own wire kept), corner checks pass, final database and GDS; sign-off: routing and drc pass every rule and marker (failed only on their stale pending rows, removed after), nets rerouted 5,229 of 2,900 open, 27 checks pass
+     - +6.4 (sign-off)
+     - \-
+     - +4.5 (sign-off)
+     - \-
+     - 0 (sign-off routing)
+     - 31,265 (spine, final)
+     - records/r22_trunk_view.rst

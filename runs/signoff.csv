@@ -32,10 +32,10 @@ ruyigi_ilv_readback,core_area_um2,104059
 ruyigi_ilv_readback,die_area_um2,105480
 ruyigi_ilv_readback,excepted_endpoints,0
 ruyigi_ilv_readback,exceptions,1
-ruyigi_ilv_readback,hold_slack_ns,0.004508
+ruyigi_ilv_readback,hold_slack_ns,0.004533
 ruyigi_ilv_readback,period_ns,0.914
 ruyigi_ilv_readback,power_mw,339.098
-ruyigi_ilv_readback,setup_slack_ns,0.00643
+ruyigi_ilv_readback,setup_slack_ns,0.006364
 ruyigi_ilv_readback,synth_cells,24153
 ruyigi_ilv_readback,timed_endpoints,23442
-ruyigi_ilv_readback,wire_length_um,508317
+ruyigi_ilv_readback,wire_length_um,508319

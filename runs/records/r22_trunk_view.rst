@@ -2,9 +2,9 @@
 .. r22_trunk_view.rst : release 1.1 ECO, route repaired against the trunk
 .. ===========================================================================
 
-=====================================================================
-R22 Release 1.1: the ECO's route repaired against a fixed clock trunk
-=====================================================================
+==========================================================================
+R22 and R23 Release 1.1: the ECO's route repaired against the clock trunk
+==========================================================================
 
 Run on the build folder that R21 left (release 1.0 built and signed off,
 the ECO's databases up to its setup stage). Only the new trunk stage and
@@ -142,3 +142,45 @@ Own checks
 
 ``make checks-readback`` has not run on R22's data (last on R21's, all
 passing).
+
+R23: the corner places' signal nets routed again in a routed trunk view
+=======================================================================
+
+Same build folder, trunk stage and the stages after it only, at 12 threads.
+
+- The view's nets are ``ROUTED`` (commit ``ecc237c``): the trunk's nets
+  have no global-route guides, and the router's repair rounds rip up no net
+  without guides; its first three rounds rip up no net with wires, and its
+  17th, which would, is not reached (rounds end at 16).
+- ``flow/readback/trunk_reroute.txt`` adds the signal net of each of R22's
+  13 corner-spacing places, which lose their wires and are routed again
+  with their own guides.
+- First session (commit ``1d1767c``): 468, 73, 36, 8, 8 and 0 misses in six
+  rounds, then the stage stopped on its own test: the router had rewritten
+  the session wire of one trunk net, ``clock_part_repeater_3_net``, whose
+  released pin stubs are at the default width while the router writes a
+  net of the rule at the rule's width. No database was written.
+- The stage now reports such a net and keeps its own wire
+  (commit ``25658c3``), and ran again with the same inputs and threads.
+
+Results of the second session:
+
+- Router: 468, 73, 36, 8, 8 and 0 misses in six rounds, the same as the
+  first session; ``clock_part_repeater_3_net`` rewritten again and its own
+  wire kept. Corner checks (``r23_eco_check.txt``): setup +15.6 ps at SS,
+  hold +4.5 ps at FF, no slew or capacitance miss, 0 router misses. Final
+  database and GDS (10:44 to 10:56 UTC); final report +19.1 ps at SS,
+  hold +2.3 ps at FF. Picture: ``runs/pictures/ruyigi_ilv_readback_route.png``.
+- Sign-off, ``signoff run signoff/ruyigi_ilv_readback.toml --record -j 14``
+  from 10:56 UTC (excerpt ``r23_signoff.txt``): routing passed every rule,
+  open, short and inside item; its only failed item was the pending row
+  ``ruyigi_ilv_readback:routing``, which named failures that no longer
+  occur (the tool asks for such a row's removal). drc likewise: no marker
+  that it judges in the deck's 219 sampled windows, its only failed item
+  the pending row ``ruyigi_ilv_readback:drc``. Goals open: nets rerouted
+  5,229 against 2,900. The other 27 checks passed, setup +6.4 ps and hold
+  +4.5 ps, 339.1 mW. Verdict: SIGNOFF FAIL, on the two stale rows alone.
+
+The pending rows of checks that now pass are removed. No sign-off run with
+the pending list as it now stands has been made. ``make checks-readback``
+and ``make views`` have not run on R23's data.

@@ -37,19 +37,18 @@ copy in `build/readback/src`, and both changes are laid out in one ECO of
 the released top's final database (`make top-eco-readback`).
 
 **Status at the commit of this text: not signed off.** Sign-off of the
-ECO's final database (R22, made by the flow of commit `6168ebd`;
-`runs/records/r22_trunk_view.rst`, excerpt `runs/records/r22_signoff.txt`)
-gave SIGNOFF OPEN: 27 checks passed, and
-three are open on their rows of `signoff/pending`:
+ECO's final database R23 (made by the flow of commit `25658c3`;
+`runs/records/r22_trunk_view.rst`, excerpt `runs/records/r23_signoff.txt`)
+passed routing for the first time: no violation of the technology LEF's
+rules, no open, short or wire outside the die, and drc found no marker
+it judges in the deck's 219 sampled windows. Its verdict was
+FAIL only because `signoff/pending` still held rows for checks that no
+longer fail (the tool then asks for the row's removal); those rows are
+removed at this commit, and a sign-off run with the pending list as it now
+stands has not been made. Still open, on its row: goals, with nets
+rerouted 5,229 against the ECO's goal of 2,900.
 
-- routing: 15 violations (R21: 34), each between a clock net of the
-  released trunk's non-default rule and another net: 12 corner-spacing
-  places on M3 and 1 on M4, and M5 and M6 spacing between two trunk nets;
-- drc: 11 M3 corner-to-corner markers in the deck's sampled windows, at
-  the M3 places;
-- goals: nets rerouted 5,224 against the ECO's goal of 2,900.
-
-Setup +6.4 ps and hold +4.5 ps at sign-off, every mode and corner; equiv,
+Setup +6.4 ps and hold +4.5 ps at R23's sign-off, every mode and corner; equiv,
 gatesim, lvs, frozen, slack, ir and the rest pass. What was run:
 
 - The patched RTL passes all twelve bench runs of the ECO configuration,
@@ -97,6 +96,7 @@ gatesim, lvs, frozen, slack, ir and the rest pass. What was run:
   `runs/records/r22_eco_check.txt`). Sign-off then found 15 of R21's 34
   places left: the router's rounds did not count the M3 and M4 corner
   spacing beside the trunk's nets while they were fixed.
+  The trunk stage at this commit is R23's (below).
 - The ECO's own checks (`make checks-readback`) last ran on R21's data and
   all passed: latency, xcheck, floorplan_top, slvt, insertion (skew
   95.9 ps at SS against 100), flat_timing (setup +3.71 ps at SS, hold
@@ -107,13 +107,21 @@ gatesim, lvs, frozen, slack, ir and the rest pass. What was run:
   configuration's lock, design, bench, mutants, coverage and early checks
   on the patched copy); later commits change the trunk stage, documents,
   records and pending rows, none of which CI runs.
-- The 1.1 package (`make views`) and the reading of its Liberty models
-  against flat timing have not run. What is open, in order: the 15
-  routing violations, the goal on nets rerouted, then the package. The
-  trunk stage at this commit is already the next attempt (R23, not yet
-  signed off): the trunk's view as routed nets rather than fixed ones, and
-  the signal net of each corner-spacing place routed again from scratch,
-  as R21's trial n34 did without the view.
+- R23 made the trunk's view nets `ROUTED` instead of `FIXED` (they have
+  no global-route guides, so the router's repair rounds still do not rip
+  them up, and its rounds end at 16, before the first that would) and
+  routed again from scratch the signal net of each of R22's 13
+  corner-spacing places (`trunk_reroute.txt`), as R21's trial n34 had done
+  without the view. Router: 0 misses in six rounds; it rewrote the session
+  wire of one trunk net, `clock_part_repeater_3_net`, whose own wire the
+  stage keeps (reported in the stage's log). Corner checks passed (setup
+  +15.6 ps at SS, hold +4.5 ps at FF, `runs/records/r23_eco_check.txt`);
+  final report +19.1 ps at SS, +2.3 ps hold at FF.
+- The 1.1 package (`make views`), the ECO's own checks on R23's data and
+  the reading of its Liberty models against flat timing have not run.
+  What is open, in order: a sign-off run with the current pending list,
+  the goal on nets rerouted (the ECO configuration's own goal, left as
+  set), then the package and the own checks.
 - R19, the read-back ECO alone without the branch buffers, routed clean
   after a clean-up stage but failed its corner checks;
   `runs/records/r19_eco_route_cleanup.rst`.
@@ -271,7 +279,15 @@ known besides.
   plain net; with that net fixed, the router's rounds still did not count
   13 corner-spacing places on M3 and M4, nor the spacing between two trunk
   nets (R22), where OpenROAD's stand-alone check on the same view counts
-  them.
+  them. R23 left the trunk's nets routable in the view (no guides, so not
+  ripped up) and routed those places' signal nets again from scratch, and
+  sign-off's routing check passed; whether the router's rounds now count
+  those rules or the new routes merely avoid them was not traced. The
+  router rewrote one trunk net's session wire (`clock_part_repeater_3_net`,
+  whose released pin stubs are at the default width); the stage keeps the
+  net's own wire and reports it, which holds only as long as the router
+  does not move such a net: sign-off's routing check would then find other
+  wires where the kept wire lies.
 - The block's Liberty models carry no on-chip-variation derate. Read in a
   wrapper at the partition level, they gave up to 45 ps more slack at the
   inputs than flat timing with the 5% derates (16 groups and checks, 13
